@@ -1,0 +1,791 @@
+import copy
+import math
+import random
+
+import numpy as np
+import pytest
+
+import gen_cases as gc
+import pimc_model as pm
+
+
+def long_selected(request):
+    return "long" in (request.config.getoption("markexpr") or "")
+
+
+def require_long(request):
+    if not long_selected(request):
+        pytest.skip("long run, selected with -m long")
+
+
+def complex_of(pair):
+    return complex(pair[0], pair[1])
+
+
+# basis generator
+
+def test_basis_against_float():
+    rng = random.Random(1)
+    worst = 0.0
+    for _ in range(20000):
+        xi = rng.randint(-32768, 32767)
+        xq = rng.randint(-32768, 32767)
+        shift = rng.randint(28, 31)
+        phase = rng.getrandbits(32)
+        b = pm.basis_sample(xi, xq, shift, phase)
+        m = xi * xi + xq * xq
+        s = complex(pm.sat((xi * m) >> shift, 24), pm.sat((xq * m) >> shift, 24))
+        angle = 2 * math.pi * (((phase >> 22) & 0x3FF) + 0.5) / 1024
+        exact = s * complex(math.cos(angle), math.sin(angle))
+        if max(abs(exact.real), abs(exact.imag)) > 32766:
+            continue
+        # table entries are within 0.5/16384 and the output rounding adds 0.5 per part
+        bound = 0.5 + (abs(s.real) + abs(s.imag)) * 0.5 / 16384
+        worst = max(worst, abs(b[0] - exact.real) / bound, abs(b[1] - exact.imag) / bound)
+    assert worst <= 1.0, worst
+
+
+def test_basis_peaks_saturate_after_rotation():
+    for quadrant in range(4):
+        for step in range(0, 256, 17):
+            phase = ((quadrant << 8) | step) << 22
+            for x in ((32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 32767)):
+                b = pm.basis_sample(x[0], x[1], 31, phase)
+                m = x[0] ** 2 + x[1] ** 2
+                s = complex(pm.sat((x[0] * m) >> 31, 24), pm.sat((x[1] * m) >> 31, 24))
+                angle = 2 * math.pi * ((phase >> 22) + 0.5) / 1024
+                exact = s * complex(math.cos(angle), math.sin(angle))
+                bound = 0.5 + (abs(s.real) + abs(s.imag)) * 0.5 / 16384
+                for got, want in ((b[0], exact.real), (b[1], exact.imag)):
+                    clipped = min(max(want, -32768), 32767)
+                    assert abs(got - clipped) <= bound, (x, phase, b, exact)
+
+
+def test_nco_phase_accumulates_without_jump():
+    case = gc.Case("nco", True, 1)
+    case.core_reset(0, 5)
+    case.sequence(10, [(pm.KIND_WRITE, gc.reg("basis_shift"), 31), (pm.KIND_WRITE, gc.reg("nco_freq"), 0x01000000)])
+    case.stream(300, [(32767, 0)] * 60, [(0, 0)] * 60)
+    case.op(pm.KIND_WRITE, 400, gc.reg("nco_freq"), 0x02000000)
+    case.grow(700)
+    model = case.model(trace=True)
+    model.run(case.stim(), case.ops)
+    epoch = model.trace.epochs[0]
+    effect = 400 + 20 + pm.APB_EFFECT_LOCKED
+    phase = 0
+    steps = set()
+    for n in range(60):
+        stage = epoch.strobe_cycles[n] + pm.NCO_STAGE
+        taken = epoch.tx_taken[n]
+        expected = pm.basis_sample(taken[0][0], taken[0][1], 31, phase) if taken else (0, 0)
+        assert epoch.basis[n] == expected
+        step = 0x02000000 if stage >= effect else 0x01000000
+        steps.add(step)
+        phase = (phase + step) & 0xFFFFFFFF
+    assert len(steps) == 2
+
+
+# filter bank
+
+def white(count, rms, seed):
+    rng = np.random.default_rng(seed)
+    values = rng.normal(0, rms, count) + 1j * rng.normal(0, rms, count)
+    return gc.quantize(values)
+
+
+def test_analysis_against_float():
+    samples = white(16 * 40, 6000, 2)
+    worst = 0.0
+    for block in range(4, 40):
+        x_i, x_q = pm.analysis_block(lambda n: samples[n] if n >= 0 else (0, 0), block)
+        base = 16 * block + 15
+        v = []
+        for p in range(16):
+            acc = sum(pm.PROTO[p + 16 * l] * complex_of(samples[base - p - 16 * l]) for l in range(4))
+            v.append(acc / 2 ** 11)
+        exact = np.fft.ifft(np.array(v)) * 16
+        got = np.array([complex(a, b) for a, b in zip(x_i, x_q)])
+        worst = max(worst, float(np.max(np.abs(got - exact))))
+    # 16 roundings of v' (0.71 each) and four twiddle roundings (0.71 each) bound the error
+    assert worst <= 20 * 0.5 * math.sqrt(2), worst
+
+
+def test_synthesis_transform_against_float():
+    rng = np.random.default_rng(3)
+    worst = 0.0
+    for _ in range(200):
+        y = rng.normal(0, 2 ** 18, 16) + 1j * rng.normal(0, 2 ** 18, 16)
+        y_i = [int(v) for v in np.round(y.real)]
+        y_q = [int(v) for v in np.round(y.imag)]
+        z_i, z_q = pm.synthesis_transform(y_i, y_q)
+        exact = np.fft.ifft(np.array(y_i) + 1j * np.array(y_q)) * 16 / 128
+        exact = np.clip(exact.real, -32768, 32767) + 1j * np.clip(exact.imag, -32768, 32767)
+        got = np.array([complex(a, b) for a, b in zip(z_i, z_q)])
+        worst = max(worst, float(np.max(np.abs(got - exact))))
+    assert worst <= 1.0, worst
+
+
+def bank_round_trip(samples):
+    blocks = {}
+    output = {}
+    for block in range(len(samples) // 16):
+        x_i, x_q = pm.analysis_block(lambda n: samples[n] if n >= 0 else (0, 0), block)
+        blocks[block] = pm.synthesis_transform(x_i, x_q)
+        for i, value in enumerate(pm.synthesis_outputs([blocks.get(block - l) for l in range(4)])):
+            output[16 * block + i] = value
+    return np.array([complex_of(output[t]) for t in range(len(samples))])
+
+
+def test_filter_bank_reconstruction():
+    samples = white(16 * 600, 3000, 4)
+    source = np.array([complex_of(s) for s in samples])
+    rebuilt = bank_round_trip(samples)
+    figures = {}
+    for delay in range(32, 64):
+        error = rebuilt[200:] - source[200 - delay:len(source) - delay]
+        figures[delay] = 10 * np.log10(np.mean(np.abs(error) ** 2) / np.mean(np.abs(source) ** 2))
+    delay = min(figures, key=figures.get)
+    print(f"\nfilter bank: group delay {delay} samples, reconstruction {figures[delay]:.2f} dB")
+    assert delay == 48
+    assert -10.5 < figures[delay] < -8.0
+
+
+def test_replica_rounding_figure():
+    samples = white(16 * 300, 3000, 5)
+    exact_blocks = {}
+    rounded = bank_round_trip(samples)
+    for block in range(len(samples) // 16):
+        x_i, x_q = pm.analysis_block(lambda n: samples[n] if n >= 0 else (0, 0), block)
+        exact_blocks[block] = np.fft.ifft(np.array(x_i) + 1j * np.array(x_q)) * 16 / 128
+    ideal = np.zeros(len(samples), complex)
+    for block in range(len(samples) // 16):
+        for i in range(16):
+            acc = 0
+            for l in range(4):
+                z = exact_blocks.get(block - l)
+                if z is not None:
+                    acc += pm.PROTO[i + 16 * l] * z[(i + 1) % 16]
+            ideal[16 * block + i] = acc / 2 ** 14
+    added = rounded[100:] - ideal[100:]
+    rms = float(np.sqrt(np.mean(np.abs(added) ** 2)))
+    print(f"\nreplica rounding (z' to 16 bits and output rounding): {rms:.3f} LSB rms added")
+    assert rms < 1.0
+
+
+# filter pass
+
+def test_filter_pass_against_float():
+    rng = random.Random(6)
+    for _ in range(2000):
+        w = [(rng.randint(-2 ** 22, 2 ** 22 - 1), rng.randint(-2 ** 22, 2 ** 22 - 1)) for _ in range(8)]
+        u = [(rng.randint(-2 ** 20, 2 ** 20), rng.randint(-2 ** 20, 2 ** 20)) for _ in range(8)]
+        d = (rng.randint(-2 ** 22, 2 ** 22 - 1), rng.randint(-2 ** 22, 2 ** 22 - 1))
+        y, e = pm.filter_pass(w, u, d)
+        exact = sum(complex_of(a).conjugate() * complex_of(b) for a, b in zip(w, u)) / 2 ** 20
+        clipped = complex(min(max(exact.real, -2 ** 22), 2 ** 22 - 1), min(max(exact.imag, -2 ** 22), 2 ** 22 - 1))
+        assert abs(y[0] - clipped.real) <= 0.5 and abs(y[1] - clipped.imag) <= 0.5
+        assert e == (pm.sat(d[0] - y[0], 23), pm.sat(d[1] - y[1], 23))
+
+
+# update arithmetic
+
+# a Hermitian positive definite P stored the way the write-back leaves it
+def random_band(rng, exponent):
+    a = rng.normal(size=(8, 8)) + 1j * rng.normal(size=(8, 8))
+    p = a @ a.conj().T + 4 * np.eye(8)
+    p *= 2 ** 15 / np.max(np.abs(p))
+    state = pm.BandState()
+    state.p_init = False
+    for row in range(8):
+        for col in range(8):
+            value = p[row, col] if row <= col else np.conj(p[col, row])
+            state.m_i[8 * row + col] = int(round(value.real))
+            state.m_q[8 * row + col] = int(round(value.imag)) if row != col else 0
+    state.exponent = exponent
+    _, state.pmag = pm.step_state(state.m_i, state.m_q, exponent)
+    return state
+
+
+def matrix(m_i, m_q, exponent=0):
+    return (np.array(m_i, float) + 1j * np.array(m_q, float)).reshape(8, 8) * 2.0 ** exponent
+
+
+def test_update_steps_against_float():
+    rng = np.random.default_rng(7)
+    lambda_shift = 7
+    lam = 1 - 2.0 ** -lambda_shift
+    p_init = -40
+    worst = {"pi": 0, "g": 0, "gamma": 0, "gain": 0, "w": 0, "p": 0}
+    for trial in range(300):
+        scale = 2.0 ** rng.uniform(6, 21)
+        u = [(int(a), int(b)) for a, b in np.round(rng.normal(0, scale, (8, 2)))]
+        u = [(pm.sat(a, 23), pm.sat(b, 23)) for a, b in u]
+        e = (int(rng.integers(-2 ** 20, 2 ** 20)), int(rng.integers(-2 ** 20, 2 ** 20)))
+        weights = [(int(a), int(b)) for a, b in rng.integers(-2 ** 21, 2 ** 21, (8, 2))]
+        state = random_band(rng, int(rng.integers(-75, -45)))
+        uc = np.array([complex_of(x) for x in u])
+        p = matrix(state.m_i, state.m_q, state.exponent)
+
+        # steps 2 and 3: normalization keeps P and u exact
+        su, un = pm.step_scale(u)
+        assert all(a == b * 2 ** su for x, y in zip(un, u) for a, b in zip(x, y))
+        mr_i, mr_q, er = pm.step_read_p(state, p_init)
+        assert np.allclose(matrix(mr_i, mr_q, er), p, rtol=0, atol=2.0 ** state.exponent)
+
+        # step 4: pi = P.u in units of 2^(Er - su + 19)
+        pi = pm.step_pi(mr_i, mr_q, un)
+        exact_pi = matrix(mr_i, mr_q) @ np.array([complex_of(x) for x in un]) / 2 ** 19
+        worst["pi"] = max(worst["pi"], float(np.max(np.abs(np.array([complex_of(x) for x in pi]) - exact_pi))))
+
+        # step 5: g = u^H P u
+        g = pm.step_g(un, pi)
+        upu = float(np.real(uc.conj() @ p @ uc))
+        worst["g"] = max(worst["g"], abs(g * 2.0 ** (19 + er - 2 * su) / upu - 1))
+
+        # steps 6 and 7: gamma and its reciprocal
+        gamma_m, gamma_x = pm.step_gamma(g, er, su, lambda_shift)
+        gamma = lam + upu
+        worst["gamma"] = max(worst["gamma"], abs(gamma_m * 2.0 ** gamma_x / gamma - 1))
+        r1 = pm.step_reciprocal(gamma_m)
+
+        # step 8: k = P u / gamma
+        gain = pm.step_gain(pi, r1)
+        exact_k = p @ uc / gamma
+        got_k = np.array([complex_of(x) for x in gain]) * 2.0 ** (er - su - gamma_x + 4)
+        worst["gain"] = max(worst["gain"], float(np.max(np.abs(got_k - exact_k)) / np.max(np.abs(exact_k))))
+
+        # step 9: w' = w + k e*
+        new_w = pm.step_weights(weights, gain, e, er, su, gamma_x)
+        step = exact_k * np.conj(complex_of(e)) * 2 ** 20
+        exact_w = np.array([complex_of(x) for x in weights]) + step
+        error = np.abs(np.array([complex_of(x) for x in new_w]) - exact_w)
+        inside = max(np.max(np.abs(exact_w.real)), np.max(np.abs(exact_w.imag))) < 2 ** 22 - 4
+        if inside and np.max(np.abs(step)) < 2 ** 24 - 16:
+            worst["w"] = max(worst["w"], float(np.max(error - 1) / np.max(np.abs(step))))
+
+        # step 10: P' = (P - k u^H P) / lambda, in units of 2^Er
+        q_i, q_q = pm.step_p(mr_i, mr_q, gain, pi, er, su, gamma_x, lambda_shift)
+        exact_p = (p - np.outer(exact_k, uc.conj() @ p)) / lam / 2.0 ** er
+        if np.max(np.abs(exact_p)) < 2 ** 17 - 64:
+            worst["p"] = max(worst["p"], float(np.max(np.abs(matrix(q_i, q_q) - exact_p - 8 * np.eye(8)))))
+    print("\nupdate steps against float:", {k: f"{v:.3g}" for k, v in worst.items()})
+    # pi and P' in LSB of their own words, w within 1 LSB plus a relative error of the increment,
+    # the others relative
+    assert worst["pi"] <= 1.0
+    assert worst["g"] <= 2 ** -16
+    assert worst["gamma"] <= 2 ** -14
+    assert worst["gain"] <= 2 ** -10
+    assert worst["w"] <= 2 ** -9
+    assert worst["p"] <= 4
+
+
+def test_reciprocal_exhaustive():
+    worst = 0.0
+    for gamma_m in range(1 << 15, 1 << 16):
+        r1 = pm.step_reciprocal(gamma_m)
+        worst = max(worst, abs(r1 * gamma_m / 2.0 ** 31 - 1))
+    print(f"\nreciprocal: largest relative error {worst:.3g} ({math.log2(worst):.1f} bits)")
+    assert worst < 2 ** -11
+
+
+def test_gamma_of_negligible_g_is_lambda():
+    for lambda_shift in range(4, 13):
+        lm = (1 << 16) - (1 << (16 - lambda_shift))
+        gamma_m, gamma_x = pm.step_gamma(1, -200, 0, lambda_shift)
+        assert (gamma_m, gamma_x) == (lm, -16)
+
+
+# band numerics over a long run
+
+def hermitian_checks(state):
+    assert not state.p_init
+    for row in range(8):
+        assert state.m_q[9 * row] == 0
+        assert 0 < state.m_i[9 * row] < (1 << 17) - 1
+        for col in range(8):
+            assert state.m_i[8 * row + col] == state.m_i[8 * col + row]
+            assert state.m_q[8 * row + col] == -state.m_q[8 * col + row]
+    assert -512 <= state.exponent <= 511
+
+
+def quadratic_form_exact(state, u):
+    real = imag = 0
+    for row in range(8):
+        a_i, a_q = u[row]
+        for col in range(8):
+            m_i = state.m_i[8 * row + col]
+            m_q = state.m_q[8 * row + col]
+            b_i, b_q = u[col]
+            t_i = m_i * b_i - m_q * b_q
+            t_q = m_i * b_q + m_q * b_i
+            real += a_i * t_i + a_q * t_q
+            imag += a_i * t_q - a_q * t_i
+    return real, imag
+
+
+def test_long_run_hermitian():
+    rng = np.random.default_rng(8)
+    checker = np.random.default_rng(9)
+    updates = 100000
+    state = pm.BandState()
+    weights = [(0, 0)] * 8
+    history = [(0, 0)] * 8
+    truth = rng.normal(size=8) + 1j * rng.normal(size=8)
+    segments = [(2 ** 20, 0.9), (2 ** 14, 0.5), (2 ** 21.5, 0.0), (2 ** 8, 0.9), (0, 0.0), (2 ** 18, 0.99), (2 ** 12, 0.7)]
+    figures = {"reloads": 0, "pi_bits": 0, "gain_bits": 0, "exponent_min": 0, "exponent_max": -999}
+    state_value = 0j
+    count = 0
+    checks = 0
+    next_check = 1000
+    while count < updates:
+        scale, correlation = segments[(count // 2500) % len(segments)]
+        if count % 20000 == 0:
+            truth = rng.normal(size=8) + 1j * rng.normal(size=8)
+        innovation = complex(rng.normal(), rng.normal())
+        state_value = correlation * state_value + math.sqrt(1 - correlation ** 2) * innovation
+        sample = state_value * scale
+        history = [(pm.sat(int(round(sample.real)), 23), pm.sat(int(round(sample.imag)), 23))] + history[:7]
+        uc = np.array([complex_of(x) for x in history])
+        target = np.vdot(truth, uc) * 0.3 + complex(rng.normal(), rng.normal()) * 2 ** 6
+        d = (pm.sat(int(round(target.real)), 23), pm.sat(int(round(target.imag)), 23))
+        _, e = pm.filter_pass(weights, history, d)
+        result = pm.rls_update(state, history, e, weights, 7, -40, trace=True)
+        count += 1
+        if result.reload:
+            figures["reloads"] += 1
+            state.p_init = True
+            continue
+        trace = result.trace
+        figures["pi_bits"] = max(figures["pi_bits"], max(max(abs(a), abs(b)) for a, b in trace["pi"]).bit_length())
+        figures["gain_bits"] = max(figures["gain_bits"], max(max(abs(a), abs(b)) for a, b in trace["gain"]).bit_length())
+        pm.apply_update(state, result)
+        weights = result.weights
+        figures["exponent_min"] = min(figures["exponent_min"], state.exponent)
+        figures["exponent_max"] = max(figures["exponent_max"], state.exponent)
+        if count >= next_check:
+            next_check += 1000
+            hermitian_checks(state)
+            for _ in range(4):
+                probe = [(int(a), int(b)) for a, b in checker.integers(-2 ** 22, 2 ** 22, (8, 2))]
+                real, imag = quadratic_form_exact(state, probe)
+                assert imag == 0 and real > 0
+            checks += 1
+    print(f"\nRLS long run: {count} updates, {checks} checks, {figures}")
+    assert checks >= 90
+    assert figures["pi_bits"] <= 24
+
+
+def test_reload_on_negative_g():
+    state = pm.BandState()
+    state.p_init = False
+    state.m_i = [(-(1 << 15) if r == c else 0) for r in range(8) for c in range(8)]
+    state.exponent = -40
+    state.pmag = 1 << 15
+    u = [(1000, -200)] * 8
+    assert pm.rls_update(state, u, (5, 5), [(0, 0)] * 8, 7, -40).reload
+    assert pm.rls_update(pm.BandState(), [(0, 0)] * 8, (5, 5), [(0, 0)] * 8, 7, -40).reload
+
+
+# cycle model
+
+def workload_case(name, count, seed=21, setup_extra=(), first=400):
+    case = gc.Case(name, True, seed)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    gc.workload_setup(case, extra=list(setup_extra) + [(pm.KIND_WRITE, gc.reg("ctrl"), gc.ENABLE | gc.ADAPT)])
+    cycles = case.stream(first, gc.quantize(gc.ofdm(case.rng, count, 5000)), [(0, 0)] * count)
+    gc.receive_from_basis(case, gc.pim_channel(case.rng), 4.0)
+    case.grow(cycles[-1] + 400)
+    return case, cycles
+
+
+def cancellation(epoch, first, last):
+    rx = np.array([complex_of(x) for x in epoch.rx])
+    clean = np.array([complex_of(epoch.clean[n]) for n in range(first, last)])
+    reference = rx[first - 128:last - 128]
+    return 10 * np.log10(np.mean(np.abs(reference) ** 2) / np.mean(np.abs(clean) ** 2))
+
+
+def test_convergence_on_workload():
+    case, cycles = workload_case("convergence", 6000)
+    model = case.model(trace=True)
+    model.run(case.stim(), case.ops)
+    epoch = model.trace.epochs[0]
+    early = cancellation(epoch, 300, 800)
+    late = cancellation(epoch, 4500, 5900)
+    updates = sum(1 for _, _, _, outcome in model.trace.slots if outcome == "update")
+    print(f"\nworkload cancellation: {early:.2f} dB early, {late:.2f} dB after convergence ({updates} updates)")
+    assert late > 7.0
+    assert late > early
+
+
+def test_transmit_buffer_rules():
+    case = gc.Case("fifo", True, 1)
+    case.core_reset(0, 5)
+    case.grow(400)
+    samples = [(100 * k + 1, -100 * k - 1) for k in range(40)]
+    for k in range(8):
+        case.tx(99 + 3 * k, samples[k])
+        case.rx(100 + 3 * k, (0, 0))
+    for k in range(8, 14):
+        case.tx(130 + k, samples[k])
+    for k in range(3):
+        case.rx(200 + 3 * k, (0, 0))
+    case.rx(300, (0, 0))
+    case.rx(301, (0, 0))
+    model = case.model(trace=True)
+    model.start(case.stim())
+    model.advance(140)
+    epoch = model.trace.epochs[0]
+    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
+    assert taken[:8] == [None] + samples[:7]
+    assert model.status == 0
+    model.advance(160)
+    assert model.status == pm.STATUS_TX_OVERRUN and not model.primed
+    model.advance(240)
+    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
+    assert taken[8:11] == [samples[12], samples[13], None]
+    assert model.status == pm.STATUS_TX_OVERRUN | pm.STATUS_TX_UNDERRUN
+    model.advance(320)
+    assert model.status & pm.STATUS_TX_UNDERRUN
+    assert model.status & pm.STATUS_RX_OVERRUN
+    assert len(epoch.tx_taken) == 12
+
+
+def test_tx_pairing_after_gap():
+    case = gc.Case("pairing", True, 2)
+    case.core_reset(0, 5)
+    count = 900
+    tx = [(k + 1, -(k + 1)) for k in range(count)]
+    for k in range(300, 500):
+        tx[k] = None
+    cycles = case.stream(100, tx, [(0, 0)] * count)
+    case.grow(cycles[-1] + 50)
+    model = case.model(trace=True)
+    model.run(case.stim(), case.ops)
+    epoch = model.trace.epochs[0]
+    lead = [cycle - entry[1] if entry else None for cycle, entry in zip(epoch.strobe_cycles, epoch.tx_taken)]
+    assert set(lead[5:300]) == {4}
+    assert set(lead[520:count - 1]) == {4}
+    assert model.status & pm.STATUS_TX_UNDERRUN
+
+
+_RESTART_BASE = {}
+
+
+def restart_base():
+    if not _RESTART_BASE:
+        case, cycles = workload_case("restart", 3000, seed=22)
+        model = case.model(trace=True)
+        model.start(case.stim(), case.ops)
+        model.advance(4000)
+        _RESTART_BASE["model"] = model
+    return clone_model(_RESTART_BASE["model"])
+
+
+def restart_case(restart_slot_cycle):
+    model = restart_base()
+    index, slot_start = gc.slot_of(model, 4000)
+    effect_target = slot_start + 96 * 2 + restart_slot_cycle
+    start = gc.round_up(effect_target - 20 - pm.APB_EFFECT_LOCKED - pm.PULSE_DELAY)
+    model.add_ops([pm.ApbOp(pm.KIND_WRITE, start, gc.reg("ctrl"), gc.ENABLE | gc.ADAPT | gc.RESTART)])
+    effect = start + 20 + pm.APB_EFFECT_LOCKED + pm.PULSE_DELAY
+    return model, effect, gc.slot_of(model, effect)[1]
+
+
+def test_restart_abort():
+    model, effect, slot_start = restart_case(70)
+    model.advance(effect)
+    inflight = [s.update for s in model.slices]
+    assert all(u is not None for u in inflight)
+    model.advance(effect + 1)
+    assert all(u.aborted for u in inflight)
+    assert all(s.update is None and s.capture is None for s in model.slices)
+    assert all(b.p_init for s in model.slices for b in s.bands)
+    assert all(s.weight_at(q, t, effect) == (0, 0) for s in model.slices for q in range(4) for t in range(8))
+    assert all((s.upd_count, s.upd_cycles_max, s.refresh_max) == (0, 0, 0) for s in model.slices)
+    model.advance(effect + 2000)
+    writes = [w for w in model.trace.weight_writes if slot_start <= w[0] < slot_start + 96]
+    assert writes and all(w[0] < effect for w in writes)
+    started = [(c, s) for c, s, b, o in model.trace.slots if o == "update" and c > effect]
+    assert started
+    assert not model.status & pm.STATUS_REP_MISSING
+
+
+def test_restart_discards_captures_of_earlier_passes():
+    pending = 0
+    for offset in range(0, 96, 5):
+        model, effect, slot_start = restart_case(offset)
+        model.advance(effect + 3 * 96)
+        for start, q, block in model.trace.pass_starts:
+            capture = start + pm.T_CAP
+            if start < effect <= capture and model._next_slot_band(capture) == q:
+                pending += 1
+        used = [p for c, s, b, p in model.trace.snapshots if c > effect]
+        assert used and all(p >= effect for p in used)
+    assert pending, "no restart fell between a pass start and its capture"
+
+
+def test_snapshot_freshness():
+    model = restart_base()
+    index, slot_start = gc.slot_of(model, model.next_cycle)
+    model.advance(slot_start + 96)
+    target = slot_start + 192
+    band = (index + 2) % 4
+    stale = clone_model(model)
+    for slc in stale.slices:
+        slc.last_first_write[band] = target - 2
+    for run in (model, stale):
+        run.advance(target + 1)
+    normal = [o for c, s, b, o in model.trace.slots if c == target]
+    forced = [o for c, s, b, o in stale.trace.slots if c == target]
+    assert normal == ["update"] * 4
+    assert forced == ["idle"] * 4
+    for cycle, s, b, pass_start in model.trace.snapshots:
+        assert pass_start > max(w[0] for w in model.trace.weight_writes if w[1:] == (s, b, 0) and w[0] < cycle) \
+            if any(w[1:] == (s, b, 0) and w[0] < cycle for w in model.trace.weight_writes) else True
+
+
+def clone_model(model):
+    return copy.deepcopy(model, {id(model.stim): model.stim})
+
+
+def test_weight_write_timing():
+    release, first = 5, 400
+    for offset in range(48):
+        passes = set()
+        for m in range(40):
+            last = first + offset + 3 * (16 * m + 15)
+            for q in range(4):
+                passes.add((last + pm.L_PASS + 10 * q, q))
+        slots = [(release + pm.S0 + 96 * k, k % 4) for k in range(30)]
+        if any((s + pm.W_OFF, q) in passes for s, q in slots[8:]):
+            break
+    else:
+        raise AssertionError("no traffic phase puts a pass on the first weight write")
+    case = gc.Case("writes", True, 24)
+    case.core_reset(0, release)
+    case.apb_reset(0, release)
+    gc.workload_setup(case, extra=[(pm.KIND_WRITE, gc.reg("ctrl"), gc.ENABLE | gc.ADAPT)])
+    count = 700
+    case.stream(first + offset, gc.quantize(gc.ofdm(case.rng, count, 5000)),
+                gc.quantize(case.rng.normal(0, 2000, count) + 0j))
+    case.grow(first + offset + 3 * count + 100)
+    model = case.model(trace=True)
+    model.run(case.stim(), case.ops)
+    trace = model.trace
+    passes = {(start, q) for start, q, _ in trace.pass_starts}
+    first_writes = {(cycle, s, band) for cycle, s, band, tap in trace.weight_writes if tap == 0}
+    moved = 0
+    for slot_start, s, band, outcome in trace.slots:
+        if outcome != "update" or slot_start + pm.UPD_LAST_WRITE >= len(model.stim):
+            continue
+        collide = (slot_start + pm.W_OFF, band) in passes
+        expected = slot_start + pm.W_OFF + collide
+        assert (expected, s, band) in first_writes
+        assert (expected, band) not in passes
+        moved += collide
+    assert moved
+
+
+def test_reload_on_zero_basis_in_model():
+    case = gc.Case("reload", True, 25)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    case.sequence(10, [(pm.KIND_WRITE, pm.window_address(1, 2, 3, 0), 777),
+                       (pm.KIND_WRITE, pm.window_address(1, 2, 3, 1), 999),
+                       (pm.KIND_WRITE, gc.reg("ctrl"), gc.ADAPT)])
+    count = 600
+    cycles = case.stream(400, None, gc.quantize(case.rng.normal(0, 1000, count) + 0j))
+    end = case.sequence(cycles[-1] + 300, [(pm.KIND_READ, pm.ADDR_STATUS, 0),
+                                            (pm.KIND_READ, pm.window_address(1, 2, 3, 0), 0),
+                                            (pm.KIND_READ, pm.window_address(1, 2, 3, 1), 0)])
+    case.grow(end + 200)
+    model = case.model(trace=True)
+    result = model.run(case.stim(), case.ops)
+    outcomes = [o for _, _, _, o in model.trace.slots]
+    assert "reload" in outcomes and "update" not in outcomes
+    status, weight_i, weight_q = result.ops[-3:]
+    assert status.rdata & pm.STATUS_P_RELOAD and status.rdata & pm.STATUS_TX_UNDERRUN == 0
+    assert (weight_i.rdata, weight_q.rdata) == (777, 999)
+    assert all(b.p_init for s in model.slices for b in s.bands)
+
+
+def test_floor_keeps_slots_idle_in_gap():
+    case = gc.Case("floor", True, 26)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    case.sequence(10, [(pm.KIND_WRITE, gc.reg("upd_floor"), 1), (pm.KIND_WRITE, gc.reg("ctrl"), gc.ADAPT)])
+    count = 600
+    cycles = case.stream(400, None, gc.quantize(case.rng.normal(0, 1000, count) + 0j))
+    case.grow(cycles[-1] + 200)
+    model = case.model(trace=True)
+    model.run(case.stim(), case.ops)
+    outcomes = {o for _, _, _, o in model.trace.slots}
+    assert outcomes <= {"floor", "idle"} and "floor" in outcomes
+    assert not model.status & pm.STATUS_P_RELOAD
+
+
+def test_transmit_gap_recovery():
+    case = gc.Case("gap", True, 27)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    gc.workload_setup(case, extra=[(pm.KIND_WRITE, gc.reg("upd_floor"), 1000),
+                                   (pm.KIND_WRITE, gc.reg("ctrl"), gc.ENABLE | gc.ADAPT)])
+    before, gap, after = 2000, 30 * 4 * 96 // 3, 2500
+    tx = gc.quantize(gc.ofdm(case.rng, before + gap + after, 5000))
+    for n in range(before, before + gap):
+        tx[n] = None
+    cycles = case.stream(400, tx, [(0, 0)] * len(tx))
+    gc.receive_from_basis(case, gc.pim_channel(case.rng), 4.0)
+    case.grow(cycles[-1] + 300)
+    model = case.model(trace=True)
+    model.run(case.stim(), case.ops)
+    epoch = model.trace.epochs[0]
+    converged = cancellation(epoch, before - 500, before)
+    recovered = cancellation(epoch, len(tx) - 800, len(tx) - 1)
+    print(f"\ntransmit gap of 30 slots per band: {converged:.2f} dB before, {recovered:.2f} dB after")
+    assert recovered > converged - 1.5
+    assert not model.status & pm.STATUS_P_RELOAD
+
+
+@pytest.mark.long
+def test_long_gap(request):
+    require_long(request)
+    for floor in (0, 1000):
+        case = gc.Case("long_gap", True, 28)
+        case.core_reset(0, 5)
+        case.apb_reset(0, 5)
+        gc.workload_setup(case, extra=[(pm.KIND_WRITE, gc.reg("upd_floor"), floor),
+                                       (pm.KIND_WRITE, gc.reg("ctrl"), gc.ENABLE | gc.ADAPT)])
+        before, gap, after = 3000, 1000 * 4 * 96 // 3, 4000
+        tx = gc.quantize(gc.ofdm(case.rng, before + gap + after, 5000))
+        for n in range(before, before + gap):
+            tx[n] = None
+        cycles = case.stream(400, tx, [(0, 0)] * len(tx))
+        gc.receive_from_basis(case, gc.pim_channel(case.rng), 4.0)
+        case.grow(cycles[-1] + 300)
+        model = case.model(trace=True)
+        model.run(case.stim(), case.ops)
+        epoch = model.trace.epochs[0]
+        converged = cancellation(epoch, before - 500, before)
+        recovered = cancellation(epoch, len(tx) - 800, len(tx) - 1)
+        reloads = sum(1 for _, _, _, o in model.trace.slots if o == "reload")
+        print(f"\ntransmit gap of 1000 slots per band, UPD_FLOOR {floor}: {converged:.2f} dB before, "
+              f"{recovered:.2f} dB after, {reloads} reloads")
+        for slc in model.slices:
+            for band in slc.bands:
+                if not band.p_init:
+                    hermitian_checks(band)
+        assert recovered > converged - 1.5
+        assert (reloads > 0) == (floor == 0)
+
+
+def test_core_reset_clears_history():
+    case, cycles = workload_case("reset", 2400, seed=29)
+    reset_at = cycles[1200] + 1
+    case.core_reset(reset_at, 12)
+    release = reset_at + 12
+    case.quiet(release, release + 40)
+    full = case.model().run(case.stim(), case.ops).outputs
+    tail = case.stim()[reset_at:]
+    alone = case.model().run(tail, []).outputs
+    after = [(cycle - reset_at, data) for cycle, data in full if cycle >= release]
+    assert len(after) > 1000 and after == alone
+
+
+def test_apb_access_in_core_reset():
+    case = gc.Case("apbreset", False, 30)
+    case.core_reset(0, 5)
+    case.core_reset(500, 60)
+    case.grow(1200)
+    ops = [pm.ApbOp(pm.KIND_WRITE, 100, gc.reg("nco_freq"), 5),
+           pm.ApbOp(pm.KIND_WRITE, 495, gc.reg("upd_floor"), 7),
+           pm.ApbOp(pm.KIND_READ, 700, gc.reg("nco_freq")),
+           pm.ApbOp(pm.KIND_READ, 800, gc.reg("upd_floor")),
+           pm.ApbOp(pm.KIND_WRITE, 900, 0x024, 1),
+           pm.ApbOp(pm.KIND_WRITE, 1000, pm.ADDR_ID, 1)]
+    result = case.model().run(case.stim(), ops)
+    assert [op.pslverr for op in result.ops] == [0, 1, 0, 0, 1, 1]
+    assert [op.rdata for op in result.ops[2:4]] == [0, 0]
+
+
+def test_register_file():
+    case = gc.Case("regs", True, 31)
+    case.core_reset(0, 5)
+    items = [
+        (pm.KIND_WRITE, gc.reg("lambda_shift"), 1), (pm.KIND_READ, gc.reg("lambda_shift"), 0),
+        (pm.KIND_WRITE, gc.reg("lambda_shift"), 13), (pm.KIND_READ, gc.reg("lambda_shift"), 0),
+        (pm.KIND_WRITE, gc.reg("p_init"), 0x3C0), (pm.KIND_READ, gc.reg("p_init"), 0),
+        (pm.KIND_WRITE, gc.reg("ctrl"), 0xF), (pm.KIND_READ, gc.reg("ctrl"), 0),
+        (pm.KIND_WRITE, pm.window_address(0, 0, 0, 1), 5),
+        (pm.KIND_WRITE, gc.reg("ctrl"), 0), (pm.KIND_WRITE, pm.window_address(3, 1, 4, 0), 0x7FFFFF),
+        (pm.KIND_WRITE, pm.window_address(3, 1, 4, 1), 0x400000), (pm.KIND_READ, pm.window_address(3, 1, 4, 0), 0),
+        (pm.KIND_READ, pm.window_address(0, 0, 0, 1), 0), (pm.KIND_READ, pm.ADDR_ID, 0),
+        (pm.KIND_READ, 0x04C, 0), (pm.KIND_READ, 0x011, 0),
+    ]
+    end = case.sequence(10, items)
+    case.grow(end + 200)
+    result = case.model().run(case.stim(), case.ops)
+    reads = [(op.pslverr, op.rdata) for op in result.ops if op.kind == pm.KIND_READ]
+    assert reads == [(0, 4), (0, 12), (0, 0xC0), (0, 3), (0, 0xFFFFFFFF), (0, 0xFFC00000), (0, pm.ID_VALUE),
+                     (1, 0), (1, 0)]
+    assert result.ops[8].pslverr == 1
+
+
+# generator
+
+def test_generator_rejects_sensitive_write():
+    case = gc.case_bypass()
+    for op in case.ops:
+        if op.kind == pm.KIND_WRITE and op.address == gc.reg("align_delay") and op.data == 0:
+            sensitive = op
+    stim = case.stim()
+    model = case.model(trace=True)
+    model.run(stim, copy.deepcopy(case.ops))
+    epoch = model.trace.epochs[0]
+    effect = sensitive.start + 20 + pm.APB_EFFECT_LOCKED
+    for n, cycle in enumerate(epoch.strobe_cycles):
+        stage = cycle + pm.OUT_STAGE
+        if stage >= effect + 10 and (stage - 20 - pm.APB_EFFECT_LOCKED) % 10 == 0:
+            sensitive.start = stage - 20 - pm.APB_EFFECT_LOCKED
+            break
+    case.ops.sort(key=lambda op: op.start)
+    with pytest.raises(RuntimeError, match="depend on"):
+        gc.evaluate(case)
+
+
+def read_words(path, width):
+    words = [int(line, 16) for line in path.read_text().split()]
+    assert all(word < (1 << width) for word in words)
+    return words
+
+
+def test_case_files(tmp_path):
+    case = gc.case_bypass()
+    stim, result = gc.evaluate(case)
+    gc.write_case(case, stim, result, tmp_path)
+    folder = tmp_path / "bypass"
+    meta = read_words(folder / "meta.mem", 32)
+    lines = read_words(folder / "stim.mem", 68)
+    ops = read_words(folder / "apb.mem", 128)
+    expect = read_words(folder / "expect.mem", 64)
+    assert meta == [len(lines), len(ops), len(expect), gc.FLAG_LOCKED | gc.FLAG_CYCLES]
+    assert [(word >> 32, word & 0xFFFFFFFF) for word in expect] == result.outputs
+    for word, line in zip(lines, stim):
+        assert (word >> 67, (word >> 66) & 1, (word >> 65) & 1, (word >> 33) & 0xFFFFFFFF,
+                (word >> 32) & 1, word & 0xFFFFFFFF) == line
+    starts = [(word >> 96) & 0xFFFFFFF for word in ops]
+    assert starts == sorted(starts) and all(start % 10 == 0 for start in starts)
+
+
+@pytest.mark.long
+def test_committed_cases_are_current(request, tmp_path):
+    require_long(request)
+    for builder in gc.BUILDERS:
+        case = builder()
+        stim, result = gc.evaluate(case)
+        gc.write_case(case, stim, result, tmp_path)
+        for name in ("meta.mem", "stim.mem", "apb.mem", "expect.mem"):
+            assert (tmp_path / case.name / name).read_text() == (gc.CASES / case.name / name).read_text(), \
+                f"{case.name}/{name} differs from the generator's output"
