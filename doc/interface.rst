@@ -146,7 +146,7 @@ Bits not listed read as 0 and ignore writes.
      - ``STATUS``
      - W1C, RO
      - 0
-     - [0] RX_OVERRUN, [1] TX_UNDERRUN, [2] TX_OVERRUN, [3] REP_MISSING, [4] P_RELOAD, all sticky and cleared by writing 1; [8] BUSY (an update is in flight in some slice, read only)
+     - [0] RX_OVERRUN, [1] TX_UNDERRUN, [2] TX_OVERRUN, [3] REP_MISSING, [4] P_RELOAD, all sticky and cleared by writing 1 (an event in the cycle of the clearing write sets the bit); [8] BUSY (an update is in flight in some slice, read only)
    * - 0x008
      - ``BASIS_SHIFT``
      - RW
@@ -206,7 +206,7 @@ Bits not listed read as 0 and ignore writes.
      - ``WIN_Q``
      - RW
      - 
-     - [22:0] Q part
+     - [22:0] Q part, reads sign-extended to 32 bits
 
 Slice s serves global bands s, s+4, s+8 and s+12 as local bands 0 to 3.
 
@@ -219,7 +219,8 @@ A write to ``WIN_Q`` writes the weight at that address with the staged I part an
 A read of ``WIN_I`` reads the weight at that address, returns its I part and stores its Q part in a staging register.
 A read of ``WIN_Q`` returns the staged Q part and touches no weight.
 A weight whose valid bit is clear reads as 0.
-Window writes are accepted only while ``CTRL.ADAPT`` is 0; with ADAPT at 1 a ``WIN_Q`` write completes with ``PSLVERR`` and no effect.
+The staging register of writes and the staging register of reads are separate.
+Weight writes are accepted only while ``CTRL.ADAPT`` is 0; with ADAPT at 1 a ``WIN_Q`` write completes with ``PSLVERR`` and no effect, while a ``WIN_I`` write, which only stages, is accepted.
 Window reads are accepted at any time.
 
 APB transfers

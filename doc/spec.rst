@@ -28,6 +28,8 @@ A complex value has an I (real) and a Q (imaginary) part, each treated alike unl
      - ``(a + 2^(k-1)) >> k`` for k ≥ 1, and ``a`` for k = 0 (round half up)
    * - ``sat_n(a)``
      - a clipped to the n-bit signed range −2^(n−1) to 2^(n−1)−1
+   * - ``ssat_n(a)``
+     - a clipped to the symmetric range −(2^(n−1)−1) to 2^(n−1)−1
    * - ``mag1(a)``
      - a for a ≥ 0, otherwise −a−1 (the one's complement magnitude)
    * - ``msb(a)``
@@ -78,6 +80,7 @@ The canceller is paced by the receive stream.
 A cycle in which ``rx_tvalid`` is sampled high is a receive strobe.
 A strobe is accepted when it comes at cycle ``C_READY`` or later and at least three cycles after the previous accepted strobe.
 Any other strobe is dropped and sets the sticky ``STATUS.RX_OVERRUN``.
+Strobes and transmit samples in cycles 0 and 1 meet the top in reset and are ignored, so strobes in cycles 2 to 7 are the first that can be dropped.
 Accepted strobes are numbered n = 0, 1, 2, … from reset.
 Strobe n carries receive sample r[n] and takes one transmit sample for basis sample b[n].
 ``tx_tvalid`` and ``rx_tvalid`` have no back-pressure.
@@ -199,12 +202,14 @@ The synthesis of block m starts at accepted strobe 16(m+4), reads z' of blocks m
 
 ``ŷ[16m + i] = sat_16(rnd(Σ_{l=0..3} PROTO[i + 16l] · z'_{m−l}[(i + 1) mod 16], 14))``
 
+A block counts as complete when its last replica is at a ``rep`` port of the filter bank no later than ``K_REP`` = 7 cycles after the filter bank's port cycle of strobe 16(m+4).
+The filter bank holds one block of replicas per slice, so a slice never returns a replica of block m+1 before every replica of block m has arrived; identical slices fed in the same cycles keep this.
 A block whose replicas were not all in by its start reads as zero, here and as an older block later, and sets the sticky ``STATUS.REP_MISSING``.
 ŷ[t] is released with strobe t + ``REPLICA_LATENCY``, where ``REPLICA_LATENCY`` = 80 strobes.
 Strobes before that release a replica of 0.
 
 The bank is critically sampled and not perfect-reconstruction.
-Analysis followed by synthesis with Y = X reconstructs a white input to about −10 dB (model run ``test_filter_bank_reconstruction``), so the cancellation depth that the subband structure allows is limited by the bank's own aliasing.
+Analysis followed by synthesis with Y = X reconstructs a white input to −9.1 dB (model run ``test_filter_bank_reconstruction``), so the cancellation depth that the subband structure allows is limited by the bank's own aliasing.
 
 RLS slice
 ---------
@@ -281,11 +286,11 @@ All steps are exact unless a rounding is written.
 #. P read: if ``p_init`` is set, P reads as ``M = 2^15·I``, ``E = P_INIT`` and ``pmag = 2^15``. Otherwise M is read from the macros. With ``h = msb(pmag)`` and ``sh = 15 − h`` (0 when pmag = 0), ``Mr = shr(M, sh)`` for sh ≥ 0 and ``Mr = M >> 1`` for sh = −1, and ``Er = min(E − sh, P_INIT)``. The cap keeps P at or below the scale of ``P_INIT``·I: at the cap a halving of M is not matched by a larger exponent.
 #. ``A_i = Σ_j Mr[i][j]·un_j`` (complex), ``π_i = rnd(A_i, 19)`` (24-bit).
 #. ``g = Σ_i (uni_i·πi_i + unq_i·πq_i)``. If g ≤ 0 the update ends here: no write, ``p_init`` of the band is set (P reloads as ``P_INIT``·I, w is kept) and ``STATUS.P_RELOAD`` is set.
-#. γ as a float: with ``pg = msb(g)``, ``gm = g >> (pg − 15)`` for pg ≥ 15, else ``g << (15 − pg)``, and ``xg = pg − 15 + Er − 2·su + 19``. λ is ``lm = 2^16 − 2^(16−n)`` with ``xl = −16``. With ``xm = max(xg, xl)``, ``sum = (gm >> (xm − xg)) + (lm >> (xm − xl))`` (a shift of 17 or more gives 0). If sum ≥ 2^16 then ``γm = sum >> 1``, ``γx = xm + 1``, else ``γm = sum``, ``γx = xm``. If ``γx < −16``, or ``γx = −16`` and ``γm < lm``, then ``γm = lm`` and ``γx = −16`` (γ is clamped to at least λ).
+#. γ as a float: with ``pg = msb(g)``, ``gm = g >> (pg − 15)`` for pg ≥ 15, else ``g << (15 − pg)``, and ``xg = pg − 15 + Er − 2·su + 19``. λ is ``lm = 2^16 − 2^(16−n)`` with ``xl = −16``. With ``xm = max(xg, xl)``, ``sum = (gm >> (xm − xg)) + (lm >> (xm − xl))`` (a shift of 17 or more gives 0). If sum ≥ 2^16 then ``γm = sum >> 1``, ``γx = xm + 1``, else ``γm = sum``, ``γx = xm``. If ``γx < −16``, or ``γx = −16`` and ``γm < lm``, then ``γm = lm`` and ``γx = −16`` (γ is clamped to at least λ). Because xm ≥ xl and the sum holds lm whenever xm = xl, the clamp never acts for g > 0; the RTL states this as an assertion.
 #. Reciprocal: ``r0 = RECIP_SEED[γm[14:10]]`` with ``RECIP_SEED[i] = round(65536/(1 + (i+0.5)/32))``, ``q = (γm·r0) >> 15``, ``c = 2^17 − q``, ``r1 = (r0·c) >> 16``. Then 1/γ ≈ r1·2^(−γx−31).
 #. Gain: ``k_i = rnd(π_i·r1, 16)`` (each part, 24-bit).
 #. Weights: ``t_i = k_i·conj(e)``, ``sw = Er − su − γx + 24``, ``w'_i = sat_23(w_i + sat_25(shr(t_i, sw)))``, where w_i is the weight as read (0 for a word whose valid bit is clear).
-#. P: for i ≤ j, ``D_ij = sat_19(shr(k_i·conj(π_j), sp))`` with ``sp = Er − 2·su − γx + 23``, ``N_ij = Mr[i][j] − D_ij``, ``Q_ij = N_ij + rnd(N_ij·(2^n + 1), 2n)`` (division by λ to within 2^−3n). The diagonal is forced real and loaded: ``Q_ii = (Re Q_ii + 8, 0)``. Each entry is ``sat_18(Q_ij)``. Entry (i, j) is written with its conjugate at (j, i), so the stored P is exactly Hermitian.
+#. P: for i ≤ j, ``D_ij = sat_19(shr(k_i·conj(π_j), sp))`` with ``sp = Er − 2·su − γx + 23``, ``N_ij = Mr[i][j] − D_ij``, ``Q_ij = N_ij + rnd(N_ij·(2^n + 1), 2n)`` (division by λ to within 2^−3n). The diagonal is forced real and loaded: ``Q_ii = (Re Q_ii + 8, 0)``. Each entry is ``ssat_18(Q_ij)``, whose symmetric range keeps the conjugate of every stored value representable. Entry (i, j) is written with its conjugate at (j, i), so the stored P is exactly Hermitian.
 #. State: ``E = Er``, ``pmag`` = OR of mag1 of both parts of every written entry with i ≤ j, ``p_init`` cleared once the last P word has been written.
 
 The diagonal load of 8 LSB exceeds the worst rounding error of one write-back (about 6 LSB along any u), so rounding alone cannot make P indefinite.
@@ -310,8 +315,8 @@ Cycles count from the slot start.
      - 64 complex MACs, one P word from each macro per cycle, rows 0 to 7
      - reads issued 0 to 31, last π ready by 38
    * - w into flops
-     - the eight weights, read in cycles with no filter or window read
-     - within 0 to 31
+     - the eight weights, read from cycle 1 in cycles with no filter read (a window read waits)
+     - all in by cycle 45 even with back-to-back filter passes
    * - g = Re Σ conj(un_i)·π_i
      - 8 complex terms on the lanes idle after π
      - ready by 42
@@ -340,12 +345,14 @@ A pass reads w_i in its cycle i and an update writes w'_i in its cycle i, both i
 A pass that starts before the first write therefore reads only old weights, and a pass that starts after it reads only new ones.
 The first write never falls in the cycle in which a pass of the same band starts, so no read meets a write of the same word.
 A band's weights change between filter passes, never inside one.
+A window write takes the write port in a cycle with no update write, and a pass that reads the same word in that cycle reads the old value.
 
 Restart
 ~~~~~~~
 
 ``CTRL.RESTART`` and a core reset restart every slice in one cycle.
 Restart aborts an update in flight with no further write, clears both snapshot buffers, sets ``p_init`` in every band and clears every weight valid bit.
+A filter pass that started before the restart is never captured.
 No filter pass or weight access waits for it.
 
 Adaptation on and off
@@ -371,6 +378,8 @@ Counters
      - largest number of cycles between the starts of two consecutive completed updates of one band
 
 ``CTRL.CLEAR``, ``CTRL.RESTART`` and reset clear all three and forget the previous update of every band.
+The two maxima saturate at 0xFFFF.
+A weight written through the window does not make a band's snapshot stale, so the first update after ADAPT is set again can use an error formed with the weights from before the write.
 
 Alignment and output
 --------------------
@@ -425,6 +434,9 @@ A change in one is a change of this specification.
    * - ``REPLICA_LATENCY``
      - 80
      - strobes from ŷ[t] to its release
+   * - ``K_REP``
+     - 7
+     - cycles after the filter bank's port cycle of strobe 16(m+4) by which block m's replicas must be in
    * - ``APB_EFFECT``
      - 2 to 5
      - core cycles from the ``apb_pclk`` edge that samples ``PENABLE`` high to the cycle in which a register write takes effect
