@@ -295,9 +295,7 @@ module pimc_top (
     .sts_rep_missing(sts_rep_missing)
   );
 
-  pimc_slice #(
-    .MAC_LANES(2)
-  ) u_slice0 (
+  pimc_slice u_slice0 (
     .clk             (clk),
     .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
@@ -326,9 +324,7 @@ module pimc_top (
     .win_rdata       (win_rdata[0])
   );
 
-  pimc_slice #(
-    .MAC_LANES(2)
-  ) u_slice1 (
+  pimc_slice u_slice1 (
     .clk             (clk),
     .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
@@ -357,9 +353,7 @@ module pimc_top (
     .win_rdata       (win_rdata[1])
   );
 
-  pimc_slice #(
-    .MAC_LANES(2)
-  ) u_slice2 (
+  pimc_slice u_slice2 (
     .clk             (clk),
     .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
@@ -388,9 +382,7 @@ module pimc_top (
     .win_rdata       (win_rdata[2])
   );
 
-  pimc_slice #(
-    .MAC_LANES(2)
-  ) u_slice3 (
+  pimc_slice u_slice3 (
     .clk             (clk),
     .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
