@@ -176,7 +176,7 @@ Bits not listed read as 0 and ignore writes.
      - ``UPD_FLOOR``
      - RW
      - 0
-     - [31:0] energy floor, compared with uᴴu >> 16
+     - [31:0] energy floor, compared with the snapshot's energy Σ((ui >> 8)² + (uq >> 8)²), about uᴴu/2^16
    * - 0x020
      - ``ID``
      - RO

@@ -281,7 +281,7 @@ Update arithmetic
 λ = 1 − 2^−n with n = ``LAMBDA_SHIFT`` (4 to 12).
 All steps are exact unless a rounding is written.
 
-#. Energy: ``en = Σ_i (ui_i² + uq_i²)``. The slot is idle when ``en >> 16`` is below ``UPD_FLOOR``.
+#. Energy: ``en = Σ_i ((ui_i >> 8)² + (uq_i >> 8)²)``, about uᴴu/2^16. The slot is idle when en is below ``UPD_FLOOR``. Only the upper 15 bits of each part enter the test, because the floor is a coarse threshold and full-width squares would cost two 23-bit squarers in every slice.
 #. Regressor scaling: ``o`` = OR of mag1 of all 16 parts of u, ``su = 21 − msb(o)``, ``un_i = u_i << su``.
 #. P read: if ``p_init`` is set, P reads as ``M = 2^15·I``, ``E = P_INIT`` and ``pmag = 2^15``. Otherwise M is read from the macros. With ``h = msb(pmag)`` and ``sh = 15 − h`` (0 when pmag = 0), ``Mr = shr(M, sh)`` for sh ≥ 0 and ``Mr = M >> 1`` for sh = −1, and ``Er = min(E − sh, P_INIT)``. The cap keeps P at or below the scale of ``P_INIT``·I: at the cap a halving of M is not matched by a larger exponent.
 #. ``A_i = Σ_j Mr[i][j]·un_j`` (complex), ``π_i = rnd(A_i, 19)`` (24-bit).
@@ -310,37 +310,38 @@ Cycles count from the slot start.
      - cycles
    * - snapshot, energy, su
      - taken at the slot start
-     - 0 to 2
+     - 0
    * - π = P·u
      - 64 complex MACs, one P word from each macro per cycle, rows 0 to 7
-     - reads issued 0 to 31, last π ready by 38
+     - reads 0 to 31, π_7 ready at 36
    * - w into flops
-     - the eight weights, read from cycle 1 in cycles with no filter read (a window read waits)
-     - all in by cycle 45 even with back-to-back filter passes
+     - the eight weights, read from cycle 3 in cycles with no filter read (a window read waits)
+     - all in by cycle 49 even with back-to-back filter passes
    * - g = Re Σ conj(un_i)·π_i
      - 8 complex terms on the lanes idle after π
-     - ready by 42
-   * - 1/γ
-     - normalize, seed table, one Newton step
-     - ready by 48
+     - ready at 39
+   * - γ and 1/γ
+     - float sum, normalize, seed table, one Newton step
+     - γ at 42, 1/γ at 46
    * - k
      - complex by real products
-     - ready from 51
-   * - P′
-     - 36 entries on and above the diagonal, each with its mirror, two writes per cycle (one per macro)
-     - written 51 to 87
+     - 49 to 53
    * - w′
-     - eight writes, w'_0 to w'_7 in consecutive cycles starting at cycle ``W_OFF`` = 55, or 56 when a pass of the same band starts at cycle 55
-     - within 55 to 87
+     - eight writes, w'_0 to w'_7 in consecutive cycles starting at cycle ``W_OFF`` = 54, or 55 when a pass of the same band reads its w_0 in cycle 54
+     - 54 to 61, or 55 to 62
+   * - P′
+     - P re-read for the products, then 36 entries on and above the diagonal, each with its mirror, two writes per cycle (one per macro)
+     - re-read 53 to 84, written 60 to 91
    * - total
      -
-     - at most 90, bound 96
+     - 91, bound 96
 
 With ``MAC_LANES`` = 1 the same sequence runs on one lane, π takes 64 cycles and the write-back 72, an update takes about 170 cycles, slots last 192 cycles and a band is refreshed every 768 cycles, which misses the bound of 384.
 
 Weight writes and filter passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Cycles in this section count where the weight macro samples its inputs, and the slot start is the cycle in which the slot decides whether to start an update.
 A pass reads w_i in its cycle i and an update writes w'_i in its cycle i, both in tap order.
 A pass that starts before the first write therefore reads only old weights, and a pass that starts after it reads only new ones.
 The first write never falls in the cycle in which a pass of the same band starts, so no read meets a write of the same word.
@@ -417,19 +418,19 @@ A change in one is a change of this specification.
      - 8
      - first cycle at which a strobe can be accepted
    * - ``L_OUT``
-     - set by the RTL, see ``model/pimc_model.py``
+     - 32
      - cycles from a strobe's port cycle to its ``clean_tvalid``
    * - ``L_PASS``
-     - set by the RTL, see ``model/pimc_model.py``
-     - cycles from the port cycle of a block's last strobe to the start of the pass of local band 0
+     - 71
+     - cycles from the port cycle of a block's last strobe to the read of w_0 by the pass of local band 0
    * - ``T_CAP``
-     - set by the RTL, see ``model/pimc_model.py``
+     - 13
      - cycles from a pass's start to its capture
    * - ``S0``
-     - set by the RTL, see ``model/pimc_model.py``
+     - 7
      - cycle of the start of slot 0
    * - ``W_OFF``
-     - 55
+     - 54
      - first weight write of an update, from the slot start
    * - ``REPLICA_LATENCY``
      - 80

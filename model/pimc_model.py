@@ -11,14 +11,14 @@ SHIFT_STAGE = 0  # BASIS_SHIFT is sampled for strobe n at c(n) plus this
 NCO_STAGE = 0  # the NCO step after strobe n is sampled at c(n) plus this
 OUT_STAGE = 18  # ALIGN_DELAY and ENABLE are sampled for strobe n at c(n) plus this
 L_OUT = 32  # clean_tvalid of strobe n at c(n) plus this
-L_PASS = 65  # pass of local band 0 starts at c(16m+15) plus this
-T_CAP = 20  # capture at the pass start plus this
-T_REP = 30  # replica at the filter bank's rep port at the pass start plus this
+L_PASS = 71  # pass of local band 0 starts at c(16m+15) plus this
+T_CAP = 13  # capture at the pass start plus this
+T_REP = 13  # replica at the filter bank's rep port at the pass start plus this
 L_SMP = 15  # a strobe reaches the filter bank's smp port at c(n) plus this
 K_REP = 7  # replicas of block m are judged at the filter bank's port cycle of strobe 16m+64 plus this
-S0 = 8  # slot 0 starts this many cycles after the release
-W_OFF = 55
-G_READY = 42  # a g <= 0 reload acts at the slot start plus this
+S0 = 7  # slot 0 starts this many cycles after the release
+W_OFF = 54
+G_READY = 41  # a g <= 0 reload acts at the slot start plus this
 UPD_LAST_WRITE = 91  # last write of an update from the slot start, as UPD_CYCLES_MAX shows it
 SLOT_CYCLES = 96
 REPLICA_LATENCY = 80
@@ -283,7 +283,7 @@ def filter_pass(weights, regressor, d):
 # update arithmetic, one function per step
 
 def step_energy(u):
-    return sum(i * i + q * q for i, q in u)
+    return sum((i >> 8) * (i >> 8) + (q >> 8) * (q >> 8) for i, q in u)
 
 
 def step_scale(u):
@@ -849,7 +849,7 @@ class PimcModel:
             slc.capture = None
             outcome = "idle"
             if adapt and working is not None and working.fresh and working.band == band:
-                if (step_energy(working.u) >> 16) < floor:
+                if step_energy(working.u) < floor:
                     outcome = "floor"
                 else:
                     outcome = self._start_update(s, slc, band, working, lambda_shift, p_init)
