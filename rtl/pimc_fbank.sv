@@ -44,8 +44,9 @@ module pimc_fbank (
 
   assign scan_out = '0;
 
-  // input registers
+  // input registers; the strobe has a second port flop for the synthesis to halve its fanout
   logic        strobe;
+  logic        synthesis_strobe;
   logic [31:0] basis_sample;
   logic [31:0] rx_sample;
   logic [3:0]       rep_valid;
@@ -59,6 +60,15 @@ module pimc_fbank (
     end else begin
       strobe <= smp_valid;
       rep_valid <= {rep3_valid, rep2_valid, rep1_valid, rep0_valid};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synthesis_strobe <= 1'b0;
+    end else begin
+      synthesis_strobe <= smp_valid;
     end
   end
 
@@ -95,6 +105,7 @@ module pimc_fbank (
   pimc_fbank_polyphase u_polyphase (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .strobe       (strobe),
     .basis_sample (basis_sample),
     .rx_sample    (rx_sample),
@@ -110,7 +121,8 @@ module pimc_fbank (
     .syn_data     (syn_data)
   );
 
-  // shared rotator, the analysis has a fixed window and goes first
+  // shared rotator, the analysis has a fixed window and goes first;
+  // idle buffers read as zero, so the request data are merged with an OR
   logic                  rotator_claim;
   logic                  analysis_request;
   logic [3:0]            analysis_turn;
@@ -120,26 +132,40 @@ module pimc_fbank (
   logic [3:0]            synthesis_turn;
   logic [5:0]            synthesis_tag;
   logic [1:0][25:0]      synthesis_data;
+  logic                  early_valid;
+  logic [5:0]            early_tag;
   logic                  result_valid;
   logic [5:0]            result_tag;
   logic signed [25:0]    result_real;
   logic signed [25:0]    result_imag;
 
   pimc_fbank_rotator #(.WIDTH(26), .TAG_WIDTH(6)) u_rotator (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (analysis_request || synthesis_request),
-    .in_turn  (analysis_request ? analysis_turn : synthesis_turn),
-    .in_tag   (analysis_request ? analysis_tag : synthesis_tag),
-    .in_real  (analysis_request ? 26'(signed'(analysis_data[0])) : synthesis_data[0]),
-    .in_imag  (analysis_request ? 26'(signed'(analysis_data[1])) : synthesis_data[1]),
-    .out_valid(result_valid),
-    .out_tag  (result_tag),
-    .out_real (result_real),
-    .out_imag (result_imag)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (analysis_request || synthesis_request),
+    .in_turn    (analysis_request ? analysis_turn : synthesis_turn),
+    .in_tag     (analysis_request ? analysis_tag : synthesis_tag),
+    .in_real    (26'(signed'(analysis_data[0])) | synthesis_data[0]),
+    .in_imag    (26'(signed'(analysis_data[1])) | synthesis_data[1]),
+    .early_valid(early_valid),
+    .early_tag  (early_tag),
+    .out_valid  (result_valid),
+    .out_tag    (result_tag),
+    .out_real   (result_real),
+    .out_imag   (result_imag)
   );
 
-  rotator_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(analysis_request && synthesis_request));
+  // assertion enable, set by the first reset; two-state, so it starts at 0 in simulation
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  rotator_exclusive : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !(analysis_request && synthesis_request));
 
   // analysis transforms and distribution to the slices
   logic [3:0]       sub_valid;
@@ -160,8 +186,8 @@ module pimc_fbank (
     .request_turn (analysis_turn),
     .request_tag  (analysis_tag),
     .request_data (analysis_data),
-    .result_valid (result_valid),
-    .result_tag   (result_tag),
+    .early_valid  (early_valid),
+    .early_tag    (early_tag),
     .result_data  ({result_imag[21:0], result_real[21:0]}),
     .sub_valid    (sub_valid),
     .sub_band     (sub_band),
@@ -179,7 +205,7 @@ module pimc_fbank (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .strobe       (strobe),
+    .strobe       (synthesis_strobe),
     .rep_valid    (rep_valid),
     .rep_band     (rep_band),
     .rep_data     (rep_data),
@@ -188,6 +214,8 @@ module pimc_fbank (
     .request_turn (synthesis_turn),
     .request_tag  (synthesis_tag),
     .request_data (synthesis_data),
+    .early_valid  (early_valid),
+    .early_tag    (early_tag),
     .result_valid (result_valid),
     .result_tag   (result_tag),
     .result_data  ({result_imag, result_real}),

@@ -11,8 +11,8 @@ module pimc_fbank_analysis (
   output logic [3:0]            request_turn,
   output logic [5:0]            request_tag,
   output logic [1:0][21:0]      request_data,
-  input  logic                  result_valid,
-  input  logic [5:0]            result_tag,
+  input  logic                  early_valid,
+  input  logic [5:0]            early_tag,
   input  logic [1:0][21:0]      result_data,
   output logic [3:0]            sub_valid,
   output logic [3:0][1:0]       sub_band,
@@ -53,7 +53,7 @@ module pimc_fbank_analysis (
     );
   end
 
-  // schedule from the last pair of a block: load at 4, rotations 4..21, columns 0, 2, 1, 3, bands out at 34..37
+  // schedule from the last pair of a block: load at 5, rotations 5..22, columns 0, 2, 1, 3, bands out at 34..37
   logic [5:0] count;
   logic       load;
 
@@ -69,8 +69,15 @@ module pimc_fbank_analysis (
     end
   end
 
-  assign load = (count == 6'd4);
-  assign rotator_claim = (count >= 6'd4) && (count <= 6'd21);
+  assign load = (count == 6'd5);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotator_claim <= 1'b0;
+    end else begin
+      rotator_claim <= (count >= 6'd4) && (count <= 6'd21);
+    end
+  end
 
   logic [1:0][3:0][3:0][1:0][21:0] load_data;
 
@@ -90,11 +97,8 @@ module pimc_fbank_analysis (
   logic [1:0] request_column;
   logic [1:0] request_row;
   logic       request_bank;
-  logic [1:0] read_row;
-  logic [1:0] read_col;
-  logic       read_bank;
 
-  assign request_index = 5'(count - 6'd4);
+  assign request_index = 5'(count - 6'd5);
 
   always_comb begin
     if (request_index < 5'd6) begin
@@ -121,69 +125,61 @@ module pimc_fbank_analysis (
   end
 
   always_ff @(posedge clk) begin
-    read_row <= request_row;
-    read_col <= request_column;
-    read_bank <= request_bank;
     request_turn <= 4'(request_row * request_column);
     request_tag <= {1'b0, request_bank, request_row, request_column};
   end
 
-  // transform buffers and column engines
-  logic       column_valid;
+  // engine steps, one cycle ahead of the buffers: column 0 at 5..8, 2 at 14..17, 1 at 20..23, 3 at 26..29
+  logic       column_request;
   logic [1:0] column;
   logic [1:0] band;
+
+  always_comb begin
+    column_request = 1'b1;
+    if ((count >= 6'd5) && (count <= 6'd8)) begin
+      column = 2'd0;
+      band = 2'(count - 6'd5);
+    end else if ((count >= 6'd14) && (count <= 6'd17)) begin
+      column = 2'd2;
+      band = 2'(count - 6'd14);
+    end else if ((count >= 6'd20) && (count <= 6'd23)) begin
+      column = 2'd1;
+      band = 2'(count - 6'd20);
+    end else begin
+      column = 2'd3;
+      band = 2'(count - 6'd26);
+      column_request = (count >= 6'd26) && (count <= 6'd29);
+    end
+  end
+
   logic [1:0][1:0][21:0] read_data;
   logic [1:0]            out_valid;
   logic [1:0][1:0][23:0] out_data;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      column_valid <= 1'b0;
-    end else begin
-      column_valid <= ((count >= 6'd4) && (count <= 6'd7)) || ((count >= 6'd13) && (count <= 6'd16))
-                      || ((count >= 6'd19) && (count <= 6'd22)) || ((count >= 6'd25) && (count <= 6'd28));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (count <= 6'd7) begin
-      column <= 2'd0;
-      band <= 2'(count);
-    end else if (count <= 6'd16) begin
-      column <= 2'd2;
-      band <= 2'(count - 6'd13);
-    end else if (count <= 6'd22) begin
-      column <= 2'd1;
-      band <= 2'(count - 6'd19);
-    end else begin
-      column <= 2'd3;
-      band <= 2'(count - 6'd25);
-    end
-  end
-
   for (genvar b = 0; b < 2; b++) begin : g_bank
     pimc_fbank_buffer #(.IN_WIDTH(22), .WIDTH(22)) u_buffer (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .load        (load),
-      .load_data   (load_data[b]),
-      .write       (result_valid && (result_tag[5:4] == 2'(b))),
-      .write_row   (result_tag[3:2]),
-      .write_col   (result_tag[1:0]),
-      .write_data  (result_data),
-      .read_row    (read_row),
-      .read_col    (read_col),
-      .read_data   (read_data[b]),
-      .column_valid(column_valid),
-      .column      (column),
-      .band        (band),
-      .out_valid   (out_valid[b]),
-      .out_data    (out_data[b])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .load          (load),
+      .load_data     (load_data[b]),
+      .write_request (early_valid && (early_tag[5:4] == 2'(b))),
+      .write_row     (early_tag[3:2]),
+      .write_col     (early_tag[1:0]),
+      .write_data    (result_data),
+      .read_request  (rotator_claim && (request_bank == 1'(b))),
+      .read_row      (request_row),
+      .read_col      (request_column),
+      .read_data     (read_data[b]),
+      .column_request(column_request),
+      .column        (column),
+      .band          (band),
+      .out_valid     (out_valid[b]),
+      .out_data      (out_data[b])
     );
   end
 
-  assign request_data = read_bank ? read_data[1] : read_data[0];
+  assign request_data = read_data[0] | read_data[1];
 
   // band chains per slice, entry 0 is the port flop
   function automatic logic [22:0] saturate(input logic [23:0] value);
@@ -194,17 +190,19 @@ module pimc_fbank_analysis (
     end
   endfunction
 
-  logic [1:0] picked_column;
-  logic [1:0] out_column;
-  logic       sending;
-  logic       shift_out;
+  // chain shifts, registered from the count: column outputs 4 cycles after their engine step, then 35..37
+  logic [3:0] chain_enable;
 
   always_ff @(posedge clk) begin
-    picked_column <= column;
-    out_column <= picked_column;
+    if (!rst_n) begin
+      chain_enable <= '0;
+    end else begin
+      chain_enable[0] <= ((count >= 6'd8) && (count <= 6'd11)) || ((count >= 6'd34) && (count <= 6'd36));
+      chain_enable[2] <= ((count >= 6'd17) && (count <= 6'd20)) || ((count >= 6'd34) && (count <= 6'd36));
+      chain_enable[1] <= ((count >= 6'd23) && (count <= 6'd26)) || ((count >= 6'd34) && (count <= 6'd36));
+      chain_enable[3] <= ((count >= 6'd29) && (count <= 6'd32)) || ((count >= 6'd34) && (count <= 6'd36));
+    end
   end
-
-  assign shift_out = (count >= 6'd35) && (count <= 6'd37);
 
   logic [45:0] basis_tail;
   logic [45:0] rx_tail;
@@ -213,16 +211,13 @@ module pimc_fbank_analysis (
   assign rx_tail = {saturate(out_data[1][1]), saturate(out_data[1][0])};
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    logic        chain_enable;
     logic        chain_clk;
     logic [3:0][45:0] basis_chain;
     logic [3:0][45:0] rx_chain;
 
-    assign chain_enable = (out_valid[0] && (out_column == 2'(s))) || shift_out;
-
     pimc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (chain_enable),
+      .enable     (chain_enable[s]),
       .test_enable(scan_en),
       .gated_clk  (chain_clk)
     );
@@ -235,6 +230,8 @@ module pimc_fbank_analysis (
     assign sub_basis[s] = basis_chain[0];
     assign sub_rx[s] = rx_chain[0];
   end
+
+  logic sending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,7 +253,19 @@ module pimc_fbank_analysis (
     end
   end
 
-  banks_lockstep : assert property (@(posedge clk) disable iff (!rst_n) out_valid[0] == out_valid[1]);
-  no_ring_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(pair_valid && (ring_busy != '0)));
+  // assertion enable, set by the first reset; two-state, so it starts at 0 in simulation
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  banks_lockstep : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) out_valid[0] == out_valid[1]);
+  no_ring_overrun : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !(pair_valid && (ring_busy != '0)));
+  chains_loaded : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !(out_valid[0] && (count >= 6'd34)));
 
 endmodule

@@ -7,14 +7,15 @@ module pimc_fbank_buffer #(
   input  logic                                   scan_en,
   input  logic                                   load,
   input  logic signed [3:0][3:0][1:0][IN_WIDTH-1:0] load_data,
-  input  logic                                   write,
+  input  logic                                   write_request,
   input  logic [1:0]                             write_row,
   input  logic [1:0]                             write_col,
   input  logic signed [1:0][WIDTH-1:0]           write_data,
+  input  logic                                   read_request,
   input  logic [1:0]                             read_row,
   input  logic [1:0]                             read_col,
   output logic signed [1:0][WIDTH-1:0]           read_data,
-  input  logic                                   column_valid,
+  input  logic                                   column_request,
   input  logic [1:0]                             column,
   input  logic [1:0]                             band,
   output logic                                   out_valid,
@@ -24,7 +25,8 @@ module pimc_fbank_buffer #(
   typedef logic signed [WIDTH:0] half_t;
   typedef logic signed [WIDTH+1:0] full_t;
 
-  // entry [row][col]; only rows and columns 1..3 take rotated values
+  // entry [row][col]; only rows and columns 1..3 take rotated values, with the write
+  // decoded from the request a cycle before the data arrive
   logic signed [3:0][3:0][1:0][WIDTH-1:0] entry;
 
   for (genvar r = 0; r < 4; r++) begin : g_row
@@ -33,7 +35,13 @@ module pimc_fbank_buffer #(
       logic entry_clk;
       logic [1:0][WIDTH-1:0] value;
 
-      assign hit = write && (int'(write_row) == r) && (int'(write_col) == c) && (r != 0) && (c != 0);
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          hit <= 1'b0;
+        end else begin
+          hit <= write_request && (int'(write_row) == r) && (int'(write_col) == c) && (r != 0) && (c != 0);
+        end
+      end
 
       pimc_clock_gate u_gate (
         .clk        (clk),
@@ -55,74 +63,116 @@ module pimc_fbank_buffer #(
     end
   end
 
-  assign read_data = entry[read_row][read_col];
+  // read port: the select is registered one-hot per part and is all zero between requests,
+  // so read_data is zero when idle and callers may OR several buffers
+  for (genvar part = 0; part < 2; part++) begin : g_read
+    logic [15:0] read_hot;
 
-  // column of the band, then pairs 0,2 and 1,3 with the sign of (-1)^q
-  logic signed [3:0][1:0][WIDTH-1:0] picked;
-  logic [1:0]                        picked_band;
-  logic                              picked_valid;
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      picked[p] <= entry[p][column];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_hot <= '0;
+      end else begin
+        read_hot <= read_request ? (16'd1 << {read_row, read_col}) : 16'd0;
+      end
     end
-    picked_band <= band;
+
+    always_comb begin
+      read_data[part] = '0;
+      for (int e = 0; e < 16; e++) begin
+        if (read_hot[e]) begin
+          read_data[part] = read_data[part] | entry[e / 4][e % 4][part];
+        end
+      end
+    end
   end
 
-  half_t      even_real;
-  half_t      even_imag;
-  half_t      odd_real;
-  half_t      odd_imag;
-  logic [1:0] level_band;
-  logic       level_valid;
+  // column of the band, selects kept one-hot per row and part
+  logic signed [3:0][1:0][WIDTH-1:0] picked;
+  logic                              engine_valid;
+  logic [1:0]                        engine_band;
+  logic                              picked_valid;
+
+  for (genvar p = 0; p < 4; p++) begin : g_pick
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic [3:0] column_hot;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        column_hot <= 4'd1 << column;
+      end
+
+      always_ff @(posedge clk) begin
+        picked[p][part] <= (entry[p][0][part] & {WIDTH{column_hot[0]}}) | (entry[p][1][part] & {WIDTH{column_hot[1]}})
+                           | (entry[p][2][part] & {WIDTH{column_hot[2]}}) | (entry[p][3][part] & {WIDTH{column_hot[3]}});
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      engine_valid <= 1'b0;
       picked_valid <= 1'b0;
-      level_valid <= 1'b0;
     end else begin
-      picked_valid <= column_valid;
-      level_valid <= picked_valid;
+      engine_valid <= column_request;
+      picked_valid <= engine_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    level_band <= picked_band;
-    if (picked_band[0]) begin
-      even_real <= half_t'(signed'(picked[0][0])) - half_t'(signed'(picked[2][0]));
-      even_imag <= half_t'(signed'(picked[0][1])) - half_t'(signed'(picked[2][1]));
-      odd_real <= half_t'(signed'(picked[1][0])) - half_t'(signed'(picked[3][0]));
-      odd_imag <= half_t'(signed'(picked[1][1])) - half_t'(signed'(picked[3][1]));
-    end else begin
-      even_real <= half_t'(signed'(picked[0][0])) + half_t'(signed'(picked[2][0]));
-      even_imag <= half_t'(signed'(picked[0][1])) + half_t'(signed'(picked[2][1]));
-      odd_real <= half_t'(signed'(picked[1][0])) + half_t'(signed'(picked[3][0]));
-      odd_imag <= half_t'(signed'(picked[1][1])) + half_t'(signed'(picked[3][1]));
+    engine_band <= band;
+  end
+
+  // first level: even = p0 + (-1)^q p2 and odd = j^q (p1 + (-1)^q p3), with the j^q swap and sign folded
+  // into the odd operands; an inverted operand is completed by the constant added with it
+  logic [1:0] even_invert;
+  logic [1:0] odd_source;
+  logic [1:0] odd_invert_one;
+  logic [1:0] odd_invert_three;
+  half_t      even [2];
+  half_t      odd [2];
+  logic       level_valid;
+
+  for (genvar part = 0; part < 2; part++) begin : g_level_sign
+    logic odd_negate;
+
+    assign odd_negate = (part == 0) ? (engine_band[1] ^ engine_band[0]) : engine_band[1];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      even_invert[part] <= engine_band[0];
+      odd_source[part] <= engine_band[0] ^ (part == 1);
+      odd_invert_one[part] <= odd_negate;
+      odd_invert_three[part] <= odd_negate ^ engine_band[0];
     end
   end
 
-  // second level: even + j^q odd
-  assign out_valid = level_valid;
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      even[part] <= half_t'(signed'(picked[0][part]))
+                    + (half_t'(signed'(picked[2][part])) ^ {(WIDTH+1){even_invert[part]}})
+                    + half_t'(even_invert[part]);
+      odd[part] <= (half_t'(signed'(picked[1][odd_source[part]])) ^ {(WIDTH+1){odd_invert_one[part]}})
+                   + (half_t'(signed'(picked[3][odd_source[part]])) ^ {(WIDTH+1){odd_invert_three[part]}})
+                   + half_t'(odd_invert_one[part]) + half_t'(odd_invert_three[part]);
+    end
+  end
 
-  always_comb begin
-    case (level_band)
-      2'd0: begin
-        out_data[0] = full_t'(even_real) + full_t'(odd_real);
-        out_data[1] = full_t'(even_imag) + full_t'(odd_imag);
-      end
-      2'd1: begin
-        out_data[0] = full_t'(even_real) - full_t'(odd_imag);
-        out_data[1] = full_t'(even_imag) + full_t'(odd_real);
-      end
-      2'd2: begin
-        out_data[0] = full_t'(even_real) - full_t'(odd_real);
-        out_data[1] = full_t'(even_imag) - full_t'(odd_imag);
-      end
-      default: begin
-        out_data[0] = full_t'(even_real) + full_t'(odd_imag);
-        out_data[1] = full_t'(even_imag) - full_t'(odd_real);
-      end
-    endcase
+  // second level, registered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      level_valid <= picked_valid;
+      out_valid <= level_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      out_data[part] <= full_t'(even[part]) + full_t'(odd[part]);
+    end
   end
 
 endmodule

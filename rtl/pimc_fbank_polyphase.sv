@@ -3,6 +3,7 @@ module pimc_fbank_polyphase
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  strobe,
   input  logic [31:0]           basis_sample,
   input  logic [31:0]           rx_sample,
@@ -21,6 +22,7 @@ module pimc_fbank_polyphase
   // strobe count and history write, two samples per word
   logic [6:0]  strobe_count;
   logic        trigger;
+  logic [10:1] phase;
   logic [5:0]  word_pointer;
   logic [5:0]  written_words;
   logic [31:0] even_basis;
@@ -32,18 +34,22 @@ module pimc_fbank_polyphase
 
   assign trigger = strobe && strobe_count[0];
 
+  // window of ten steps after every odd strobe
+  // windows overlap by four steps, so the steps are one-hot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strobe_count <= '0;
+      phase <= '0;
       word_pointer <= '0;
       written_words <= '0;
       write_enable <= 1'b0;
     end else begin
       write_enable <= trigger;
+      phase <= {phase[9:1], trigger};
       if (strobe) begin
         strobe_count <= strobe_count + 7'd1;
       end
-      if (trigger) begin
+      if (phase[1]) begin
         word_pointer <= word_pointer + 6'd1;
         if (written_words != 6'd32) begin
           written_words <= written_words + 6'd1;
@@ -52,54 +58,77 @@ module pimc_fbank_polyphase
     end
   end
 
+  logic even_clk;
+  logic trigger_clk;
+
+  pimc_clock_gate u_even_gate (
+    .clk        (clk),
+    .enable     (strobe && !strobe_count[0]),
+    .test_enable(scan_en),
+    .gated_clk  (even_clk)
+  );
+
+  pimc_clock_gate u_trigger_gate (
+    .clk        (clk),
+    .enable     (trigger),
+    .test_enable(scan_en),
+    .gated_clk  (trigger_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_basis <= basis_sample;
+    even_rx <= rx_sample;
+  end
+
+  // read plan of the next trigger, recomputed every cycle from state that only moves at strobes
+  logic [5:0] plan_tap1;
+  logic [2:0] plan_pair;
+  logic [3:0] plan_used;
+  logic [2:0] plan_syn_block;
+  logic [2:0] plan_syn_word;
+  logic [3:0] plan_syn_used;
+
   always_ff @(posedge clk) begin
-    if (strobe && !strobe_count[0]) begin
-      even_basis <= basis_sample;
-      even_rx <= rx_sample;
+    plan_tap1 <= word_pointer - 6'd8;
+    plan_pair <= 3'd7 - word_pointer[2:0];
+    for (int l = 0; l < 4; l++) begin
+      plan_used[l] <= ({1'b0, 2'(l), 3'd0} <= written_words);
+      plan_syn_used[l] <= slot_valid[plan_syn_block - 3'(l)];
     end
-    if (trigger) begin
-      write_address <= word_pointer;
-      basis_write_data <= {basis_sample, even_basis};
-      rx_write_data <= {rx_sample, even_rx};
+    if (strobe_count[3:0] == 4'd15) begin
+      plan_syn_block <= strobe_count[6:4] - 3'd4;
+      plan_syn_word <= 3'd0;
+    end else begin
+      plan_syn_block <= strobe_count[6:4] - 3'd5;
+      plan_syn_word <= strobe_count[3:1] + 3'd1;
     end
   end
 
-  // window of ten steps after every odd strobe
-  // windows overlap by four steps, so the steps are one-hot
-  logic [10:1] phase;
+  // taken at the trigger
   logic [5:0] read_base;
   logic [3:0] history_used;
   logic [2:0] pair_early;
-  logic [2:0] pair_late;
-  logic [2:0] pair_final;
   logic [2:0] syn_block;
   logic [2:0] syn_word_early;
+  logic [3:0] syn_taps_used;
+  logic [2:0] pair_late;
+  logic [2:0] pair_final;
   logic [2:0] syn_word_late;
   logic       syn_first_late;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= {phase[9:1], trigger};
-    end
+  always_ff @(posedge trigger_clk) begin
+    write_address <= word_pointer;
+    basis_write_data <= {basis_sample, even_basis};
+    rx_write_data <= {rx_sample, even_rx};
+    read_base <= word_pointer;
+    history_used <= plan_used;
+    pair_early <= plan_pair;
+    syn_block <= plan_syn_block;
+    syn_word_early <= plan_syn_word;
+    syn_taps_used <= plan_syn_used;
   end
 
   always_ff @(posedge clk) begin
-    if (trigger) begin
-      read_base <= word_pointer;
-      pair_early <= 3'd7 - word_pointer[2:0];
-      for (int l = 0; l < 4; l++) begin
-        history_used[l] <= ({1'b0, 2'(l), 3'd0} <= written_words);
-      end
-      if (strobe_count[3:0] == 4'd15) begin
-        syn_block <= strobe_count[6:4] - 3'd4;
-        syn_word_early <= 3'd0;
-      end else begin
-        syn_block <= strobe_count[6:4] - 3'd5;
-        syn_word_early <= strobe_count[3:1] + 3'd1;
-      end
-    end
     if (phase[4]) begin
       pair_late <= pair_early;
       syn_word_late <= syn_word_early;
@@ -117,9 +146,9 @@ module pimc_fbank_polyphase
   logic [1:0] basis_tap;
   logic [1:0] rx_tap;
   logic [1:0] syn_tap;
-  logic [2:0] basis_used;
-  logic [2:0] rx_used;
-  logic [2:0] syn_used;
+  logic [1:0] basis_used;
+  logic [1:0] rx_used;
+  logic [1:0] syn_used;
 
   always_comb begin
     basis_read = trigger || phase[2] || phase[4] || phase[5];
@@ -136,10 +165,6 @@ module pimc_fbank_polyphase
   logic [5:0] basis_read_address;
   logic [5:0] rx_read_address;
   logic [5:0] syn_read_address;
-  logic [2:0] syn_slot;
-
-  assign syn_slot = (trigger ? (strobe_count[3:0] == 4'd15 ? strobe_count[6:4] - 3'd4 : strobe_count[6:4] - 3'd5)
-                             : syn_block) - {1'b0, syn_tap};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,20 +178,19 @@ module pimc_fbank_polyphase
       basis_read_q <= basis_read;
       rx_read_q <= rx_read;
       syn_read_q <= syn_read;
-      basis_used[0] <= trigger ? (written_words >= 6'd8) : history_used[basis_tap];
+      basis_used[0] <= trigger ? plan_used[1] : history_used[basis_tap];
       rx_used[0] <= history_used[rx_tap];
-      syn_used[0] <= slot_valid[syn_slot];
-      basis_used[2:1] <= basis_used[1:0];
-      rx_used[2:1] <= rx_used[1:0];
-      syn_used[2:1] <= syn_used[1:0];
+      syn_used[0] <= trigger ? plan_syn_used[0] : syn_taps_used[syn_tap];
+      basis_used[1] <= basis_used[0];
+      rx_used[1] <= rx_used[0];
+      syn_used[1] <= syn_used[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    basis_read_address <= (trigger ? word_pointer : read_base) - {1'b0, basis_tap, 3'd0};
-    rx_read_address <= read_base - {1'b0, rx_tap, 3'd0};
-    syn_read_address <= {syn_slot,
-                         trigger ? (strobe_count[3:0] == 4'd15 ? 3'd0 : strobe_count[3:1] + 3'd1) : syn_word_early};
+    basis_read_address <= trigger ? plan_tap1 : {read_base[5:3] - {1'b0, basis_tap}, read_base[2:0]};
+    rx_read_address <= {read_base[5:3] - {1'b0, rx_tap}, read_base[2:0]};
+    syn_read_address <= trigger ? {plan_syn_block, plan_syn_word} : {syn_block - {1'b0, syn_tap}, syn_word_early};
   end
 
   logic [63:0] basis_read_data;
@@ -213,66 +237,91 @@ module pimc_fbank_polyphase
     syn_word <= syn_read_data;
   end
 
-  // coefficients, loaded with the operands
-  logic [4:0]         x_index;
-  logic [4:0]         y_index;
-  logic signed [15:0] x_coef_low;
-  logic signed [15:0] x_coef_high;
-  logic signed [15:0] y_coef_low;
-  logic signed [15:0] y_coef_high;
+  // coefficient addresses, decoded a step ahead and kept per lane and multiplier half, so that the
+  // coefficient registers behind the table stay separate and each drives one multiplier
+  logic [4:0] x_index;
+  logic [4:0] y_index;
+  logic       x_synthesis;
 
   always_comb begin
-    if (phase[3]) begin
+    if (phase[2]) begin
       x_index = {2'd0, syn_word_early};
-    end else if (phase[4]) begin
+    end else if (phase[3]) begin
       x_index = {2'd1, syn_word_early};
-    end else if (phase[5]) begin
+    end else if (phase[4]) begin
       x_index = {2'd2, syn_word_early};
-    end else if (phase[6]) begin
+    end else if (phase[5]) begin
       x_index = {2'd3, syn_word_late};
-    end else if (phase[7]) begin
+    end else if (phase[6]) begin
       x_index = {2'd2, pair_late};
     end else begin
       x_index = {2'd3, pair_late};
     end
-    if (phase[3] || phase[4]) begin
+    if (phase[2] || phase[3]) begin
       y_index = {2'd1, pair_early};
-    end else if (phase[5]) begin
+    end else if (phase[4]) begin
       y_index = {2'd0, pair_early};
-    end else if (phase[6]) begin
+    end else if (phase[5]) begin
       y_index = {2'd0, pair_late};
-    end else if (phase[7]) begin
+    end else if (phase[6]) begin
       y_index = {2'd2, pair_late};
     end else begin
       y_index = {2'd3, pair_late};
     end
+    x_synthesis = |phase[5:2];
   end
 
-  logic x_synthesis;
+  logic [7:0] x_coef_low [4];
+  logic [7:0] x_coef_high [4];
+  logic [7:0] y_coef_low [4];
+  logic [7:0] y_coef_high [4];
 
-  assign x_synthesis = |phase[6:3];
+  for (genvar i = 0; i < 4; i++) begin : g_coef
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [5:0] x_address;
+      logic [5:0] y_address;
 
-  always_ff @(posedge clk) begin
-    x_coef_low <= PROTO[{x_index[4:3], x_index[2:0] - {2'd0, x_synthesis}, 1'b1}];
-    x_coef_high <= PROTO[{x_index[4:3], x_index[2:0], 1'b0}];
-    y_coef_low <= PROTO[{y_index[4:3], y_index[2:0], 1'b1}];
-    y_coef_high <= PROTO[{y_index[4:3], y_index[2:0], 1'b0}];
+      (* keep *)
+      always_ff @(posedge clk) begin
+        x_address <= (i < 2) ? {x_index[4:3], x_index[2:0] - {2'd0, x_synthesis}, 1'b1} : {x_index, 1'b0};
+        y_address <= {y_index, (i < 2) ? 1'b1 : 1'b0};
+      end
+
+      always_ff @(posedge clk) begin
+        if (h == 0) begin
+          x_coef_low[i] <= PROTO[x_address][7:0];
+          y_coef_low[i] <= PROTO[y_address][7:0];
+        end else begin
+          x_coef_high[i] <= PROTO[x_address][15:8];
+          y_coef_high[i] <= PROTO[y_address][15:8];
+        end
+      end
+    end
   end
 
-  // group x takes the synthesis words, then basis taps 2 and 3, group y the other analysis words
-  logic [3:0]  x_from_basis;
-  logic [3:0]  y_from_rx;
+  // group x takes the synthesis words, then basis taps 2 and 3, group y the other analysis words;
+  // the operand selects are kept per lane to limit their fanout
+  logic [3:0]  x_take_basis;
+  logic [3:0]  x_take_syn;
+  logic [3:0]  y_take_rx;
+  logic [3:0]  y_take_basis;
   logic [63:0] x_operand_word;
   logic [63:0] y_operand_word;
 
-  always_ff @(posedge clk) begin
-    x_from_basis <= {4{phase[6] || phase[7]}};
-    y_from_rx <= {4{phase[3] || phase[5] || phase[6] || phase[7]}};
-    for (int i = 0; i < 4; i++) begin
-      x_operand_word[16 * i +: 16] <= x_from_basis[i] ? (basis_word[16 * i +: 16] & {16{basis_used[2]}})
-                                                      : (syn_word[16 * i +: 16] & {16{syn_used[2]}});
-      y_operand_word[16 * i +: 16] <= y_from_rx[i] ? (rx_word[16 * i +: 16] & {16{rx_used[2]}})
-                                                   : (basis_word[16 * i +: 16] & {16{basis_used[2]}});
+  for (genvar i = 0; i < 4; i++) begin : g_operand
+    (* keep *)
+    always_ff @(posedge clk) begin
+      x_take_basis[i] <= (phase[6] || phase[7]) && basis_used[1];
+      x_take_syn[i] <= !(phase[6] || phase[7]) && syn_used[1];
+      y_take_rx[i] <= (phase[3] || phase[5] || phase[6] || phase[7]) && rx_used[1];
+      y_take_basis[i] <= !(phase[3] || phase[5] || phase[6] || phase[7]) && basis_used[1];
+    end
+
+    always_ff @(posedge clk) begin
+      x_operand_word[16 * i +: 16] <= (basis_word[16 * i +: 16] & {16{x_take_basis[i]}})
+                                      | (syn_word[16 * i +: 16] & {16{x_take_syn[i]}});
+      y_operand_word[16 * i +: 16] <= (rx_word[16 * i +: 16] & {16{y_take_rx[i]}})
+                                      | (basis_word[16 * i +: 16] & {16{y_take_basis[i]}});
     end
   end
 
@@ -285,7 +334,8 @@ module pimc_fbank_polyphase
     pimc_fbank_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_x (
       .clk         (clk),
       .a           (x_operand_word[16 * i +: 16]),
-      .b           (i < 2 ? x_coef_low : x_coef_high),
+      .b_low       (x_coef_low[i]),
+      .b_high      (x_coef_high[i]),
       .partial_low (x_low[i]),
       .partial_high(x_high[i])
     );
@@ -293,66 +343,114 @@ module pimc_fbank_polyphase
     pimc_fbank_mul #(.A_WIDTH(16), .B_WIDTH(16)) u_y (
       .clk         (clk),
       .a           (y_operand_word[16 * i +: 16]),
-      .b           (i < 2 ? y_coef_low : y_coef_high),
+      .b_low       (y_coef_low[i]),
+      .b_high      (y_coef_high[i]),
       .partial_low (y_low[i]),
       .partial_high(y_high[i])
     );
   end
 
-  // accumulation over the four taps, controls decoded a step ahead and kept per lane
-  logic [3:0] syn_add;
-  logic [3:0] syn_clear;
-  logic [3:0] basis_add;
-  logic [3:0] basis_clear;
-  logic [3:0] basis_from_x;
-  logic [3:0] rx_add;
-  logic [3:0] rx_clear;
+  // accumulation over the four taps in carry-save form, resolved when the sums are rounded
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
 
-  logic signed [31:0] syn_sum [4];
-  logic signed [31:0] basis_sum [4];
-  logic signed [31:0] rx_sum [4];
-  logic signed [31:0] x_product [4];
-  logic signed [31:0] y_product [4];
-  logic signed [31:0] basis_product [4];
+  function automatic logic [63:0] accumulate(input logic [31:0] sum, input logic [31:0] carry,
+                                             input logic [31:0] low, input logic [31:0] high);
+    logic [63:0] partial;
+    partial = compress(sum, carry, low);
+    return compress(partial[31:0], partial[63:32], high);
+  endfunction
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      x_product[i] = 32'(x_low[i]) + (32'(x_high[i]) <<< 8);
-      y_product[i] = 32'(y_low[i]) + (32'(y_high[i]) <<< 8);
-      basis_product[i] = basis_from_x[i] ? x_product[i] : y_product[i];
-    end
-  end
+  logic syn_add;
+  logic basis_add;
+  logic rx_add;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      syn_add <= '0;
-      basis_add <= '0;
-      rx_add <= '0;
+      syn_add <= 1'b0;
+      basis_add <= 1'b0;
+      rx_add <= 1'b0;
     end else begin
-      syn_add <= {4{|phase[7:4]}};
-      basis_add <= {4{phase[4] || phase[6] || phase[8] || phase[9]}};
-      rx_add <= {4{phase[5] || phase[7] || phase[8] || phase[9]}};
+      syn_add <= |phase[7:4];
+      basis_add <= phase[4] || phase[6] || phase[8] || phase[9];
+      rx_add <= phase[5] || phase[7] || phase[8] || phase[9];
     end
   end
 
-  always_ff @(posedge clk) begin
-    syn_clear <= {4{phase[4]}};
-    basis_clear <= {4{phase[4]}};
-    basis_from_x <= {4{phase[8] || phase[9]}};
-    rx_clear <= {4{phase[5]}};
-  end
+  logic syn_clk;
+  logic basis_clk;
+  logic rx_clk;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (syn_add[i]) begin
-        syn_sum[i] <= (syn_clear[i] ? 32'sd0 : syn_sum[i]) + x_product[i];
+  pimc_clock_gate u_syn_gate (
+    .clk        (clk),
+    .enable     (syn_add),
+    .test_enable(scan_en),
+    .gated_clk  (syn_clk)
+  );
+
+  pimc_clock_gate u_basis_gate (
+    .clk        (clk),
+    .enable     (basis_add),
+    .test_enable(scan_en),
+    .gated_clk  (basis_clk)
+  );
+
+  pimc_clock_gate u_rx_gate (
+    .clk        (clk),
+    .enable     (rx_add),
+    .test_enable(scan_en),
+    .gated_clk  (rx_clk)
+  );
+
+  logic [31:0] syn_sum [4];
+  logic [31:0] syn_carry [4];
+  logic [31:0] basis_sum [4];
+  logic [31:0] basis_carry [4];
+  logic [31:0] rx_sum [4];
+  logic [31:0] rx_carry [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_sum
+    logic [1:0]  syn_clear;
+    logic [1:0]  basis_clear;
+    logic [1:0]  basis_from_x;
+    logic [1:0]  rx_clear;
+    logic [31:0] basis_low;
+    logic [31:0] basis_high;
+    logic [31:0] syn_keep;
+    logic [31:0] basis_keep;
+    logic [31:0] rx_keep;
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk) begin
+        syn_clear[h] <= phase[4];
+        basis_clear[h] <= phase[4];
+        basis_from_x[h] <= phase[8] || phase[9];
+        rx_clear[h] <= phase[5];
       end
-      if (basis_add[i]) begin
-        basis_sum[i] <= (basis_clear[i] ? 32'sd0 : basis_sum[i]) + basis_product[i];
-      end
-      if (rx_add[i]) begin
-        rx_sum[i] <= (rx_clear[i] ? 32'sd0 : rx_sum[i]) + y_product[i];
-      end
+
+      assign syn_keep[16 * h +: 16] = {16{!syn_clear[h]}};
+      assign basis_keep[16 * h +: 16] = {16{!basis_clear[h]}};
+      assign rx_keep[16 * h +: 16] = {16{!rx_clear[h]}};
+      assign basis_low[16 * h +: 16] = basis_from_x[h] ? 16'(32'(x_low[i]) >> (16 * h)) : 16'(32'(y_low[i]) >> (16 * h));
+      assign basis_high[16 * h +: 16] = basis_from_x[h] ? 16'((32'(x_high[i]) << 8) >> (16 * h))
+                                                        : 16'((32'(y_high[i]) << 8) >> (16 * h));
+    end
+
+    always_ff @(posedge syn_clk) begin
+      {syn_carry[i], syn_sum[i]} <= accumulate(syn_sum[i] & syn_keep, syn_carry[i] & syn_keep,
+                                               32'(x_low[i]), 32'(x_high[i]) <<< 8);
+    end
+
+    always_ff @(posedge basis_clk) begin
+      {basis_carry[i], basis_sum[i]} <= accumulate(basis_sum[i] & basis_keep, basis_carry[i] & basis_keep,
+                                                   basis_low, basis_high);
+    end
+
+    always_ff @(posedge rx_clk) begin
+      {rx_carry[i], rx_sum[i]} <= accumulate(rx_sum[i] & rx_keep, rx_carry[i] & rx_keep,
+                                             32'(y_low[i]), 32'(y_high[i]) <<< 8);
     end
   end
 
@@ -372,21 +470,28 @@ module pimc_fbank_polyphase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (analysis_done) begin
-      pair_index <= pair_final;
-      for (int h = 0; h < 2; h++) begin
-        for (int c = 0; c < 2; c++) begin
-          basis_pair[h][c] <= 20'((basis_sum[2 * h + c] + 32'sd1024) >>> 11);
-          rx_pair[h][c] <= 20'((rx_sum[2 * h + c] + 32'sd1024) >>> 11);
-        end
+  logic pair_clk;
+
+  pimc_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (analysis_done),
+    .test_enable(scan_en),
+    .gated_clk  (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_index <= pair_final;
+    for (int h = 0; h < 2; h++) begin
+      for (int c = 0; c < 2; c++) begin
+        basis_pair[h][c] <= 20'((basis_sum[2 * h + c] + basis_carry[2 * h + c] + 32'd1024) >> 11);
+        rx_pair[h][c] <= 20'((rx_sum[2 * h + c] + rx_carry[2 * h + c] + 32'd1024) >> 11);
       end
     end
   end
 
-  function automatic logic [15:0] output_round(input logic [31:0] value);
+  function automatic logic [15:0] output_round(input logic [31:0] sum, input logic [31:0] carry);
     logic signed [31:0] rounded;
-    rounded = (signed'(value) + 32'sd8192) >>> 14;
+    rounded = signed'(sum + carry + 32'd8192) >>> 14;
     if (rounded > 32'sd32767) begin
       output_round = 16'h7fff;
     end else if (rounded < -32'sd32768) begin
@@ -404,10 +509,27 @@ module pimc_fbank_polyphase
   logic        lane_loaded;
   logic        lane_settled;
 
-  always_ff @(posedge clk) begin
+  logic lane_clk;
+
+  pimc_clock_gate u_lane_gate (
+    .clk        (clk),
+    .enable     (synthesis_done || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       lane_low <= '0;
       lane_high <= '0;
+    end else begin
+      lane_low <= {output_round(syn_sum[1], syn_carry[1]), output_round(syn_sum[0], syn_carry[0])};
+      lane_high <= {output_round(syn_sum[3], syn_carry[3]), output_round(syn_sum[2], syn_carry[2])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       held_last <= '0;
       lane_first <= 1'b0;
       lane_loaded <= 1'b0;
@@ -416,8 +538,6 @@ module pimc_fbank_polyphase
       lane_loaded <= synthesis_done;
       lane_settled <= lane_loaded;
       if (synthesis_done) begin
-        lane_low <= {output_round(syn_sum[1]), output_round(syn_sum[0])};
-        lane_high <= {output_round(syn_sum[3]), output_round(syn_sum[2])};
         lane_first <= syn_first_late;
       end
       if (lane_settled && lane_first) begin

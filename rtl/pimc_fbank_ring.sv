@@ -16,67 +16,79 @@ module pimc_fbank_ring #(
 
   typedef logic signed [WIDTH-1:0] sample_t;
 
-  // four shifts per input, the head gets data * j^(k * exponent) for k = 0..3
+  // four terms per input, data * j^(k * exponent) for k = 0..3, each added one cycle after it is formed
   logic [1:0] count;
   logic       fresh;
+  logic       adding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       count <= '0;
       fresh <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-      count <= 2'd1;
-      fresh <= first;
-    end else if (busy) begin
-      count <= count + 2'd1;
-      if (count == 2'd3) begin
-        busy <= 1'b0;
+      adding <= 1'b0;
+    end else begin
+      adding <= start || busy;
+      if (start) begin
+        busy <= 1'b1;
+        count <= 2'd1;
+        fresh <= first;
+      end else if (busy) begin
+        count <= count + 2'd1;
+        if (count == 2'd3) begin
+          busy <= 1'b0;
+        end
       end
     end
   end
 
-  logic       active;
-  logic       clear;
-  logic [1:0] turn;
-  sample_t    term_real;
-  sample_t    term_imag;
-  sample_t    head_real;
-  sample_t    head_imag;
+  // term selects for the next cycle: turn 0 unless the ring is busy then, so a start always finds turn 0
+  logic [1:0] next_count;
+  logic [1:0] next_turn;
+  logic       next_busy;
 
-  assign active = start || busy;
-  assign clear = start ? first : fresh;
-  assign turn = 2'((start ? 2'd0 : count) * exponent);
+  assign next_busy = start || (busy && (count != 2'd3));
+  assign next_count = start ? 2'd1 : 2'(count + 2'd1);
+  assign next_turn = next_busy ? 2'(next_count * exponent) : 2'd0;
 
-  always_comb begin
-    case (turn)
-      2'd0: begin
-        term_real = WIDTH'(signed'(data[0]));
-        term_imag = WIDTH'(signed'(data[1]));
+  // term registers per part; the selects are kept once per part and the clear flag once per half-word
+  // to limit their fanout
+  localparam int LOW = WIDTH / 2;
+
+  logic [1:0] clear_low;
+  logic [1:0] clear_high;
+  logic [1:0] negate;
+  sample_t    term [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_term
+    logic source;
+    logic flip;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        source <= (part == 1);
+        flip <= 1'b0;
+      end else begin
+        source <= next_turn[0] ^ (part == 1);
+        flip <= (part == 0) ? (next_turn[1] ^ next_turn[0]) : next_turn[1];
       end
-      2'd1: begin
-        term_real = -WIDTH'(signed'(data[1]));
-        term_imag = WIDTH'(signed'(data[0]));
-      end
-      2'd2: begin
-        term_real = -WIDTH'(signed'(data[0]));
-        term_imag = -WIDTH'(signed'(data[1]));
-      end
-      default: begin
-        term_real = WIDTH'(signed'(data[1]));
-        term_imag = -WIDTH'(signed'(data[0]));
-      end
-    endcase
-    head_real = clear ? sample_t'(0) : entries[0][0];
-    head_imag = clear ? sample_t'(0) : entries[0][1];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      clear_low[part] <= start ? first : fresh;
+      clear_high[part] <= start ? first : fresh;
+      negate[part] <= flip;
+      term[part] <= WIDTH'(signed'(data[source])) ^ {WIDTH{flip}};
+    end
   end
 
   logic ring_clk;
 
   pimc_clock_gate u_gate (
     .clk        (clk),
-    .enable     (active),
+    .enable     (adding),
     .test_enable(scan_en),
     .gated_clk  (ring_clk)
   );
@@ -85,8 +97,10 @@ module pimc_fbank_ring #(
     for (int i = 0; i < ENTRIES - 1; i++) begin
       entries[i] <= entries[i + 1];
     end
-    entries[ENTRIES-1][0] <= head_real + term_real;
-    entries[ENTRIES-1][1] <= head_imag + term_imag;
+    for (int part = 0; part < 2; part++) begin
+      entries[ENTRIES-1][part] <= (entries[0][part] & {{(WIDTH - LOW){!clear_high[part]}}, {LOW{!clear_low[part]}}})
+                                  + term[part] + sample_t'(negate[part]);
+    end
   end
 
 endmodule

@@ -11,6 +11,8 @@ module pimc_fbank_synthesis (
   output logic [3:0]        request_turn,
   output logic [5:0]        request_tag,
   output logic [1:0][25:0]  request_data,
+  input  logic              early_valid,
+  input  logic [5:0]        early_tag,
   input  logic              result_valid,
   input  logic [5:0]        result_tag,
   input  logic [1:0][25:0]  result_data,
@@ -20,6 +22,15 @@ module pimc_fbank_synthesis (
   output logic [7:0]        slot_valid,
   output logic              rep_missing
 );
+
+  // assertion enable, set by the first reset; two-state, so it starts at 0 in simulation
+  bit checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
 
   // replica collection, the i-th replica of a slice is local band i mod 4
   logic [3:0][1:0]  band_count;
@@ -62,10 +73,10 @@ module pimc_fbank_synthesis (
     end
   end
 
-  no_replica_ahead : assert property (@(posedge clk) disable iff (!rst_n) (rep_valid & slice_done) == 4'd0);
+  no_replica_ahead : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (rep_valid & slice_done) == 4'd0);
 
   for (genvar s = 0; s < 4; s++) begin : g_order
-    replica_band_order : assert property (@(posedge clk) disable iff (!rst_n)
+    replica_band_order : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !rep_valid[s] || (rep_band[s] == band_count[s]));
   end
 
@@ -92,7 +103,7 @@ module pimc_fbank_synthesis (
     );
   end
 
-  no_ring_overrun : assert property (@(posedge clk) disable iff (!rst_n) (ring_start & ring_busy) == 4'd0);
+  no_ring_overrun : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (ring_start & ring_busy) == 4'd0);
 
   // transform of a collected block once its last ring update is done
   logic [2:0] settle;
@@ -100,6 +111,7 @@ module pimc_fbank_synthesis (
   logic       running;
   logic [3:0] issued;
   logic [3:0] written;
+  logic [3:0] step;
   logic [1:0] engine_column;
   logic [1:0] engine_band;
   logic       column_ready;
@@ -119,7 +131,7 @@ module pimc_fbank_synthesis (
     end
   end
 
-  no_transform_overlap : assert property (@(posedge clk) disable iff (!rst_n) !(load && running));
+  no_transform_overlap : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(load && running));
 
   // rotation requests of columns 1..3, rows 1..3, whenever the analysis leaves the rotator free
   logic       request_issue;
@@ -141,9 +153,6 @@ module pimc_fbank_synthesis (
     end
   end
 
-  logic [1:0] read_row;
-  logic [1:0] read_col;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -153,13 +162,20 @@ module pimc_fbank_synthesis (
   end
 
   always_ff @(posedge clk) begin
-    read_row <= request_row;
-    read_col <= request_column;
     request_turn <= 4'(request_row * request_column);
     request_tag <= {2'd2, request_row, request_column};
   end
 
+  // engine order: column 0 and column 1 band by band, then columns 2 and 3 interleaved per band,
+  // because word 1 is read six cycles after word 0 when the last replica comes at the K_REP limit
   always_comb begin
+    if (!step[3]) begin
+      engine_column = step[3:2];
+      engine_band = step[1:0];
+    end else begin
+      engine_column = {1'b1, step[0]};
+      engine_band = step[2:1];
+    end
     case (engine_column)
       2'd0: column_ready = 1'b1;
       2'd1: column_ready = (written >= 4'd3);
@@ -168,7 +184,6 @@ module pimc_fbank_synthesis (
     endcase
   end
 
-  logic column_valid;
   logic write_back;
 
   assign write_back = result_valid && (result_tag[5:4] == 2'd2);
@@ -178,17 +193,13 @@ module pimc_fbank_synthesis (
       running <= 1'b0;
       issued <= '0;
       written <= '0;
-      engine_column <= '0;
-      engine_band <= '0;
-      column_valid <= 1'b0;
+      step <= '0;
     end else begin
-      column_valid <= 1'b0;
       if (load) begin
         running <= 1'b1;
         issued <= '0;
         written <= '0;
-        engine_column <= '0;
-        engine_band <= '0;
+        step <= '0;
       end else if (running) begin
         if (request_issue) begin
           issued <= issued + 4'd1;
@@ -197,25 +208,13 @@ module pimc_fbank_synthesis (
           written <= written + 4'd1;
         end
         if (column_ready) begin
-          column_valid <= 1'b1;
-          engine_band <= engine_band + 2'd1;
-          if (engine_band == 2'd3) begin
-            engine_column <= engine_column + 2'd1;
-            if (engine_column == 2'd3) begin
-              running <= 1'b0;
-            end
+          step <= step + 4'd1;
+          if (step == 4'd15) begin
+            running <= 1'b0;
           end
         end
       end
     end
-  end
-
-  logic [1:0] column;
-  logic [1:0] band;
-
-  always_ff @(posedge clk) begin
-    column <= engine_column;
-    band <= engine_band;
   end
 
   logic [3:0][3:0][1:0][24:0] load_data;
@@ -225,26 +224,27 @@ module pimc_fbank_synthesis (
   assign load_data = ring;
 
   pimc_fbank_buffer #(.IN_WIDTH(25), .WIDTH(26)) u_buffer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .load        (load),
-    .load_data   (load_data),
-    .write       (write_back),
-    .write_row   (result_tag[3:2]),
-    .write_col   (result_tag[1:0]),
-    .write_data  (result_data),
-    .read_row    (read_row),
-    .read_col    (read_col),
-    .read_data   (request_data),
-    .column_valid(column_valid),
-    .column      (column),
-    .band        (band),
-    .out_valid   (out_valid),
-    .out_data    (out_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .load          (load),
+    .load_data     (load_data),
+    .write_request (early_valid && (early_tag[5:4] == 2'd2)),
+    .write_row     (early_tag[3:2]),
+    .write_col     (early_tag[1:0]),
+    .write_data    (result_data),
+    .read_request  (request_issue),
+    .read_row      (request_row),
+    .read_col      (request_column),
+    .read_data     (request_data),
+    .column_request(running && !load && column_ready),
+    .column        (engine_column),
+    .band          (engine_band),
+    .out_valid     (out_valid),
+    .out_data      (out_data)
   );
 
-  // z' = sat_16(rnd(Z, 7)); columns 0 and 2 wait for columns 1 and 3 to fill words 2q and 2q+1
+  // z' = sat_16(rnd(Z, 7)); columns 0 and 2 are held until columns 1 and 3 complete words 2q and 2q+1
   function automatic logic [15:0] finish(input logic [27:0] value);
     logic signed [27:0] rounded;
     rounded = (signed'(value) + 28'sd64) >>> 7;
@@ -257,28 +257,73 @@ module pimc_fbank_synthesis (
     end
   endfunction
 
-  logic [1:0]       picked_column;
-  logic [1:0]       picked_band;
-  logic [1:0]       out_column;
-  logic [1:0]       out_band;
-  logic [31:0]      finished;
-  logic [3:0][31:0] held;
+  // engine step delayed to the buffer output, with the hold selects decoded a cycle early
+  logic [2:0]       stage_valid;
+  logic [2:0][1:0]  stage_column;
+  logic [2:0][1:0]  stage_band;
+  logic [3:0]       hold_enable;
+  logic [3:0]       hold_select;
+  logic             word_ready;
+  logic [2:0]       word_address;
 
   always_ff @(posedge clk) begin
-    picked_column <= column;
-    picked_band <= band;
-    out_column <= picked_column;
-    out_band <= picked_band;
+    if (!rst_n) begin
+      stage_valid <= '0;
+      hold_enable <= '0;
+      word_ready <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], running && !load && column_ready};
+      for (int b = 0; b < 4; b++) begin
+        hold_enable[b] <= stage_valid[2] && !stage_column[2][0] && (stage_band[2] == 2'(b));
+      end
+      word_ready <= stage_valid[2] && stage_column[2][0];
+    end
   end
+
+  always_ff @(posedge clk) begin
+    stage_column <= {stage_column[1:0], engine_column};
+    stage_band <= {stage_band[1:0], engine_band};
+    for (int b = 0; b < 4; b++) begin
+      hold_select[b] <= (stage_band[2] == 2'(b));
+    end
+    word_address <= {stage_band[2], stage_column[2][1]};
+  end
+
+  logic [31:0]      finished;
+  logic [3:0][31:0] held;
+  logic [31:0]      held_word;
 
   assign finished = {finish(out_data[1]), finish(out_data[0])};
 
-  always_ff @(posedge clk) begin
-    if (out_valid && !out_column[0]) begin
-      held[out_band] <= finished;
+  for (genvar b = 0; b < 4; b++) begin : g_hold
+    logic hold_clk;
+
+    pimc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (hold_enable[b]),
+      .test_enable(scan_en),
+      .gated_clk  (hold_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge hold_clk) begin
+      value <= finished;
     end
-    zword_address <= {block_slot, out_band, out_column[1]};
-    zword_data <= {finished, held[out_band]};
+
+    assign held[b] = value;
+  end
+
+  always_comb begin
+    held_word = '0;
+    for (int b = 0; b < 4; b++) begin
+      held_word = held_word | (held[b] & {32{hold_select[b]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    zword_address <= {block_slot, word_address};
+    zword_data <= {finished, held_word};
   end
 
   always_ff @(posedge clk) begin
@@ -286,12 +331,15 @@ module pimc_fbank_synthesis (
       zword_write <= 1'b0;
       block_slot <= '0;
     end else begin
-      zword_write <= out_valid && out_column[0];
+      zword_write <= word_ready;
       if (zword_write && (zword_address[2:0] == 3'd7)) begin
         block_slot <= block_slot + 3'd1;
       end
     end
   end
+
+  no_stray_output : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    out_valid == (word_ready || (hold_enable != '0)));
 
   // judgment of block n/16 - 4 at a fixed delay after strobe n
   localparam int JUDGE_DELAY = 9;
