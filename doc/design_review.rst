@@ -23,7 +23,7 @@ Tests named ``test_*`` are in ``model/test_model.py``.
    * - R2
      - Eight weight writes on one write port and a two-cycle k made the update 95 cycles, and a filter pass in cycles 88 to 95 pushed the last weight write to about cycle 103.
      - serious
-     - Weights are read into flops early in the slot, g is formed on idle lanes, and the eight writes start at cycle 55, moved by one cycle when a pass of the band starts there.
+     - Weights are read into flops early in the slot, g is formed on idle lanes, and the eight writes start at cycle 54, moved by one cycle when a pass of the band reads its first weight there.
      - ``test=workload`` figures ``update_cycles`` and ``refresh_cycles``, ``test=modes`` with a filter pass starting in the write cycle
    * - R3
      - With no basis energy each update scales P by 1/λ, so the exponent overruns within milliseconds and γ can be zero or negative when traffic returns.

@@ -21,7 +21,8 @@ module pimc_tb;
 
   // ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  // both resets start high, so that line 0 of the stimulus gives their synchronizers a falling edge
+  logic        rst_n = 1'b1;
   logic        tx_tvalid = 1'b0;
   logic [31:0] tx_tdata = '0;
   logic        rx_tvalid = 1'b0;
@@ -29,7 +30,7 @@ module pimc_tb;
   logic        clean_tvalid;
   logic [31:0] clean_tdata;
   logic        apb_pclk = 1'b0;
-  logic        apb_presetn = 1'b0;
+  logic        apb_presetn = 1'b1;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;
