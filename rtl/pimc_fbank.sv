@@ -42,6 +42,14 @@ module pimc_fbank (
   output logic        sts_rep_missing
 );
 
+  // partition reset, registered at the edge like every other port
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+
   assign scan_out = '0;
 
   // input registers; the strobe has a second port flop for the synthesis to halve its fanout
@@ -54,7 +62,7 @@ module pimc_fbank (
   logic [3:0][45:0] rep_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       strobe <= 1'b0;
       rep_valid <= '0;
     end else begin
@@ -65,7 +73,7 @@ module pimc_fbank (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       synthesis_strobe <= 1'b0;
     end else begin
       synthesis_strobe <= smp_valid;
@@ -81,7 +89,7 @@ module pimc_fbank (
 
   // receive forward
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fwd_valid <= 1'b0;
     end else begin
       fwd_valid <= strobe;
@@ -104,7 +112,7 @@ module pimc_fbank (
 
   pimc_fbank_polyphase u_polyphase (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .scan_en      (scan_en),
     .strobe       (strobe),
     .basis_sample (basis_sample),
@@ -141,7 +149,7 @@ module pimc_fbank (
 
   pimc_fbank_rotator #(.WIDTH(26), .TAG_WIDTH(6)) u_rotator (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n        (reset_n),
     .in_valid   (analysis_request || synthesis_request),
     .in_turn    (analysis_request ? analysis_turn : synthesis_turn),
     .in_tag     (analysis_request ? analysis_tag : synthesis_tag),
@@ -159,12 +167,12 @@ module pimc_fbank (
   bit checks_on;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       checks_on <= 1'b1;
     end
   end
 
-  rotator_exclusive : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+  rotator_exclusive : assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !(analysis_request && synthesis_request));
 
   // analysis transforms and distribution to the slices
@@ -175,7 +183,7 @@ module pimc_fbank (
 
   pimc_fbank_analysis u_analysis (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .scan_en      (scan_en),
     .pair_valid   (pair_valid),
     .pair_index   (pair_index),
@@ -203,7 +211,7 @@ module pimc_fbank (
   // synthesis transform, replica judgment and z' history
   pimc_fbank_synthesis u_synthesis (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .scan_en      (scan_en),
     .strobe       (synthesis_strobe),
     .rep_valid    (rep_valid),
