@@ -123,7 +123,7 @@ module pimc_recip (
 
   // the clamp of gamma to lambda never acts: xm is at least -16, and at -16 the sum is at least lm
   always_ff @(posedge clk) begin
-    if (!reset && check) begin
+    if (check) begin
       assert (gamma_exponent > LAMBDA_EXPONENT || (gamma_exponent == LAMBDA_EXPONENT && gamma_mantissa >= lambda_mantissa_d));
     end
   end

@@ -65,6 +65,18 @@ module pimc_slice #(
 
   assign reset = !reset_n_q;
 
+  // assertions are armed by a reset; a 32-bit key keeps random start-up values from arming them
+  logic [31:0] check_key;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_key <= 32'h5a3c_96e1;
+    end
+  end
+
+  assign checking = !reset && (check_key == 32'h5a3c_96e1);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sub_valid_q <= 1'b0;
@@ -212,6 +224,7 @@ module pimc_slice #(
   pimc_slice_update u_update (
     .clk                 (clk),
     .reset               (reset),
+    .checking            (checking),
     .scan_en             (scan_en),
     .restart             (restart_q),
     .adapt               (adapt_q),
@@ -254,6 +267,7 @@ module pimc_slice #(
   pimc_slice_weights u_weights (
     .clk                 (clk),
     .reset               (reset),
+    .checking            (checking),
     .restart             (restart_q),
     .filter_request      (filter_request),
     .filter_address      (filter_address),

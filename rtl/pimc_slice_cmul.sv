@@ -6,35 +6,38 @@ module pimc_slice_cmul #(
   input  logic                        clk,
   input  logic signed [A_WIDTH-1:0]   a_re,
   input  logic signed [A_WIDTH-1:0]   a_im,
+  input  logic signed [A_WIDTH:0]     a_sum,
   input  logic signed [B_WIDTH-1:0]   b_re,
-  input  logic signed [B_WIDTH-1:0]   b_im,
-  input  logic                        conjugate,
+  input  logic signed [B_WIDTH:0]     b_difference,
+  input  logic signed [B_WIDTH:0]     b_sum,
   input  logic [OUT_WIDTH-1:0]        addend,
   output logic signed [OUT_WIDTH-1:0] p_re,
   output logic signed [OUT_WIDTH-1:0] p_im
 );
 
-  // a * b or a * conj(b), with the addend in both parts
-  logic [OUT_WIDTH-1:0] partial_sum [4];
-  logic [OUT_WIDTH-1:0] partial_carry [4];
-  logic [OUT_WIDTH-1:0] partial_sum_q [4];
-  logic [OUT_WIDTH-1:0] partial_carry_q [4];
+  // three products: re = b_re a_sum - a_im b_sum, im = b_re a_sum - a_re b_difference,
+  // where a_sum = a_re + a_im, b_difference = b_re - b_im and b_sum = b_re + b_im
+  logic [OUT_WIDTH-1:0] partial_sum [3];
+  logic [OUT_WIDTH-1:0] partial_carry [3];
   logic [OUT_WIDTH-1:0] re_rows [4];
   logic [OUT_WIDTH-1:0] im_rows [4];
   logic [OUT_WIDTH-1:0] re_sum;
   logic [OUT_WIDTH-1:0] re_carry;
   logic [OUT_WIDTH-1:0] im_sum;
   logic [OUT_WIDTH-1:0] im_carry;
+  logic [OUT_WIDTH-1:0] re_sum_q;
+  logic [OUT_WIDTH-1:0] re_carry_q;
+  logic [OUT_WIDTH-1:0] im_sum_q;
+  logic [OUT_WIDTH-1:0] im_carry_q;
   logic [OUT_WIDTH-1:0] re_total;
   logic [OUT_WIDTH-1:0] im_total;
 
-  // partial products: re*re, im*im, re*im, im*re
   pimc_slice_mul #(
-    .A_WIDTH  (A_WIDTH),
+    .A_WIDTH  (A_WIDTH + 1),
     .B_WIDTH  (B_WIDTH),
     .OUT_WIDTH(OUT_WIDTH)
-  ) u_re_re (
-    .a      (a_re),
+  ) u_shared (
+    .a      (a_sum),
     .b      (b_re),
     .negate (1'b0),
     .addend (addend),
@@ -44,12 +47,12 @@ module pimc_slice_cmul #(
 
   pimc_slice_mul #(
     .A_WIDTH  (A_WIDTH),
-    .B_WIDTH  (B_WIDTH),
+    .B_WIDTH  (B_WIDTH + 1),
     .OUT_WIDTH(OUT_WIDTH)
-  ) u_im_im (
+  ) u_real (
     .a      (a_im),
-    .b      (b_im),
-    .negate (~conjugate),
+    .b      (b_sum),
+    .negate (1'b1),
     .addend ('0),
     .sum    (partial_sum[1]),
     .carry  (partial_carry[1])
@@ -57,43 +60,25 @@ module pimc_slice_cmul #(
 
   pimc_slice_mul #(
     .A_WIDTH  (A_WIDTH),
-    .B_WIDTH  (B_WIDTH),
+    .B_WIDTH  (B_WIDTH + 1),
     .OUT_WIDTH(OUT_WIDTH)
-  ) u_re_im (
+  ) u_imaginary (
     .a      (a_re),
-    .b      (b_im),
-    .negate (conjugate),
-    .addend (addend),
+    .b      (b_difference),
+    .negate (1'b1),
+    .addend ('0),
     .sum    (partial_sum[2]),
     .carry  (partial_carry[2])
   );
 
-  pimc_slice_mul #(
-    .A_WIDTH  (A_WIDTH),
-    .B_WIDTH  (B_WIDTH),
-    .OUT_WIDTH(OUT_WIDTH)
-  ) u_im_re (
-    .a      (a_im),
-    .b      (b_re),
-    .negate (1'b0),
-    .addend ('0),
-    .sum    (partial_sum[3]),
-    .carry  (partial_carry[3])
-  );
-
-  always_ff @(posedge clk) begin
-    partial_sum_q <= partial_sum;
-    partial_carry_q <= partial_carry;
-  end
-
-  assign re_rows[0] = partial_sum_q[0];
-  assign re_rows[1] = partial_carry_q[0];
-  assign re_rows[2] = partial_sum_q[1];
-  assign re_rows[3] = partial_carry_q[1];
-  assign im_rows[0] = partial_sum_q[2];
-  assign im_rows[1] = partial_carry_q[2];
-  assign im_rows[2] = partial_sum_q[3];
-  assign im_rows[3] = partial_carry_q[3];
+  assign re_rows[0] = partial_sum[0];
+  assign re_rows[1] = partial_carry[0];
+  assign re_rows[2] = partial_sum[1];
+  assign re_rows[3] = partial_carry[1];
+  assign im_rows[0] = partial_sum[0];
+  assign im_rows[1] = partial_carry[0];
+  assign im_rows[2] = partial_sum[2];
+  assign im_rows[3] = partial_carry[2];
 
   pimc_slice_csa #(
     .ROWS (4),
@@ -113,16 +98,24 @@ module pimc_slice_cmul #(
     .carry(im_carry)
   );
 
+  // the second stage is the carry-propagate add alone
+  always_ff @(posedge clk) begin
+    re_sum_q <= re_sum;
+    re_carry_q <= re_carry;
+    im_sum_q <= im_sum;
+    im_carry_q <= im_carry;
+  end
+
   pimc_slice_add #(.WIDTH(OUT_WIDTH)) u_re_add (
-    .a       (re_sum),
-    .b       (re_carry),
+    .a       (re_sum_q),
+    .b       (re_carry_q),
     .carry_in(1'b0),
     .sum     (re_total)
   );
 
   pimc_slice_add #(.WIDTH(OUT_WIDTH)) u_im_add (
-    .a       (im_sum),
-    .b       (im_carry),
+    .a       (im_sum_q),
+    .b       (im_carry_q),
     .carry_in(1'b0),
     .sum     (im_total)
   );

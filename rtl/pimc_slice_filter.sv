@@ -216,43 +216,72 @@ module pimc_slice_filter (
 
   assign u = tag_u_valid[2] ? history_q : '0;
 
-  // conj(w) * u
-  logic signed [46:0] product_re;
-  logic signed [46:0] product_im;
+  // conj(w) u with three products: operand sums first
+  logic signed [22:0] u_re;
+  logic signed [22:0] u_im;
+  logic signed [23:0] u_sum;
+  logic signed [22:0] w_re;
+  logic signed [23:0] w_sum;
+  logic signed [23:0] w_difference;
 
-  pimc_slice_cmul #(
-    .A_WIDTH  (23),
-    .B_WIDTH  (23),
-    .OUT_WIDTH(47)
-  ) u_lane (
-    .clk      (clk),
-    .a_re     (u[22:0]),
-    .a_im     (u[45:23]),
-    .b_re     (weight_data[22:0]),
-    .b_im     (weight_data[45:23]),
-    .conjugate(1'b1),
-    .addend   ('0),
-    .p_re     (product_re),
-    .p_im     (product_im)
-  );
+  always_ff @(posedge clk) begin
+    u_re <= u[22:0];
+    u_im <= u[45:23];
+    u_sum <= 24'(signed'(u[22:0])) + 24'(signed'(u[45:23]));
+    w_re <= weight_data[22:0];
+    w_sum <= 24'(signed'(weight_data[22:0])) + 24'(signed'(weight_data[45:23]));
+    w_difference <= 24'(signed'(weight_data[22:0])) - 24'(signed'(weight_data[45:23]));
+  end
 
-  // regressor energy and magnitude
-  logic [47:0] square_sum [2];
-  logic [47:0] square_carry [2];
-  logic [47:0] square_rows [4];
-  logic [47:0] square_total_sum;
-  logic [47:0] square_total_carry;
-  logic [47:0] square_total;
-  logic [47:0] square;
+  // re = w_re u_sum - u_im w_difference, im = w_re u_sum - u_re w_sum
+  logic [49:0] partial_sum [3];
+  logic [49:0] partial_carry [3];
+  logic [49:0] product_rows [2][4];
+  logic [49:0] product_sum [2];
+  logic [49:0] product_carry [2];
+  logic [49:0] product_sum_q [2];
+  logic [49:0] product_carry_q [2];
+
+  pimc_slice_mul #(.A_WIDTH(24), .B_WIDTH(23), .OUT_WIDTH(50)) u_shared (
+    .a(u_sum), .b(w_re), .negate(1'b0), .addend('0), .sum(partial_sum[0]), .carry(partial_carry[0]));
+
+  pimc_slice_mul #(.A_WIDTH(23), .B_WIDTH(24), .OUT_WIDTH(50)) u_real (
+    .a(u_im), .b(w_difference), .negate(1'b1), .addend('0), .sum(partial_sum[1]), .carry(partial_carry[1]));
+
+  pimc_slice_mul #(.A_WIDTH(23), .B_WIDTH(24), .OUT_WIDTH(50)) u_imaginary (
+    .a(u_re), .b(w_sum), .negate(1'b1), .addend('0), .sum(partial_sum[2]), .carry(partial_carry[2]));
+
+  assign product_rows[0] = '{partial_sum[0], partial_carry[0], partial_sum[1], partial_carry[1]};
+  assign product_rows[1] = '{partial_sum[0], partial_carry[0], partial_sum[2], partial_carry[2]};
+
+  for (genvar p = 0; p < 2; p++) begin : g_product
+    pimc_slice_csa #(.ROWS(4), .WIDTH(50)) u_tree (.rows(product_rows[p]), .sum(product_sum[p]), .carry(product_carry[p]));
+  end
+
+  always_ff @(posedge clk) begin
+    product_sum_q <= product_sum;
+    product_carry_q <= product_carry;
+  end
+
+  // regressor energy from the upper 15 bits of each part
+  logic [29:0] square_sum [2];
+  logic [29:0] square_carry [2];
+  logic [29:0] square_rows [4];
+  logic [29:0] square_pair_sum;
+  logic [29:0] square_pair_carry;
+  logic [29:0] square_sum_q;
+  logic [29:0] square_carry_q;
+  logic [29:0] square_total;
+  logic [29:0] square;
 
   for (genvar p = 0; p < 2; p++) begin : g_square
     pimc_slice_mul #(
-      .A_WIDTH  (23),
-      .B_WIDTH  (23),
-      .OUT_WIDTH(48)
+      .A_WIDTH  (15),
+      .B_WIDTH  (15),
+      .OUT_WIDTH(30)
     ) u_square (
-      .a     (u[23*p+22:23*p]),
-      .b     (u[23*p+22:23*p]),
+      .a     (u[23*p+22:23*p+8]),
+      .b     (u[23*p+22:23*p+8]),
       .negate(1'b0),
       .addend('0),
       .sum   (square_sum[p]),
@@ -260,23 +289,26 @@ module pimc_slice_filter (
     );
   end
 
+  assign square_rows[0] = square_sum[0];
+  assign square_rows[1] = square_carry[0];
+  assign square_rows[2] = square_sum[1];
+  assign square_rows[3] = square_carry[1];
+
+  pimc_slice_csa #(.ROWS(4), .WIDTH(30)) u_square_tree (
+    .rows (square_rows),
+    .sum  (square_pair_sum),
+    .carry(square_pair_carry)
+  );
+
   always_ff @(posedge clk) begin
-    square_rows[0] <= square_sum[0];
-    square_rows[1] <= square_carry[0];
-    square_rows[2] <= square_sum[1];
-    square_rows[3] <= square_carry[1];
+    square_sum_q <= square_pair_sum;
+    square_carry_q <= square_pair_carry;
     square <= square_total;
   end
 
-  pimc_slice_csa #(.ROWS(4), .WIDTH(48)) u_square_tree (
-    .rows (square_rows),
-    .sum  (square_total_sum),
-    .carry(square_total_carry)
-  );
-
-  pimc_slice_add #(.WIDTH(48)) u_square_add (
-    .a       (square_total_sum),
-    .b       (square_total_carry),
+  pimc_slice_add #(.WIDTH(30)) u_square_add (
+    .a       (square_sum_q),
+    .b       (square_carry_q),
     .carry_in(1'b0),
     .sum     (square_total)
   );
@@ -306,34 +338,50 @@ module pimc_slice_filter (
     .position(leading)
   );
 
-  // sums over the taps; S starts at half an LSB of y
+  // sums over the taps, taken straight from the carry-save products; S starts at half an LSB of y
   logic signed [49:0] sum_re;
   logic signed [49:0] sum_im;
-  logic [49:0] energy;
+  logic [32:0] energy;
   logic [49:0] sum_re_next;
   logic [49:0] sum_im_next;
-  logic [49:0] energy_next;
+  logic [32:0] energy_next;
+  logic [49:0] re_rows [3];
+  logic [49:0] im_rows [3];
+  logic [49:0] re_sum;
+  logic [49:0] re_carry;
+  logic [49:0] im_sum;
+  logic [49:0] im_carry;
   logic first_tap;
 
   assign first_tap = tag_index[4] == 3'd0;
 
+  assign re_rows[0] = first_tap ? 50'(1 << 19) : sum_re;
+  assign re_rows[1] = product_sum_q[0];
+  assign re_rows[2] = product_carry_q[0];
+  assign im_rows[0] = first_tap ? 50'(1 << 19) : sum_im;
+  assign im_rows[1] = product_sum_q[1];
+  assign im_rows[2] = product_carry_q[1];
+
+  pimc_slice_csa #(.ROWS(3), .WIDTH(50)) u_re_tree (.rows(re_rows), .sum(re_sum), .carry(re_carry));
+  pimc_slice_csa #(.ROWS(3), .WIDTH(50)) u_im_tree (.rows(im_rows), .sum(im_sum), .carry(im_carry));
+
   pimc_slice_add #(.WIDTH(50)) u_sum_re (
-    .a       (first_tap ? 50'(1 << 19) : sum_re),
-    .b       (50'(product_re)),
+    .a       (re_sum),
+    .b       (re_carry),
     .carry_in(1'b0),
     .sum     (sum_re_next)
   );
 
   pimc_slice_add #(.WIDTH(50)) u_sum_im (
-    .a       (first_tap ? 50'(1 << 19) : sum_im),
-    .b       (50'(product_im)),
+    .a       (im_sum),
+    .b       (im_carry),
     .carry_in(1'b0),
     .sum     (sum_im_next)
   );
 
-  pimc_slice_add #(.WIDTH(50)) u_energy (
-    .a       (first_tap ? 50'd0 : energy),
-    .b       (50'(square)),
+  pimc_slice_add #(.WIDTH(33)) u_energy (
+    .a       (first_tap ? 33'd0 : energy),
+    .b       (33'(square)),
     .carry_in(1'b0),
     .sum     (energy_next)
   );
@@ -412,7 +460,7 @@ module pimc_slice_filter (
 
   assign capture_energy_write = last_tap;
   assign capture_energy_parity = tag_parity[5];
-  assign capture_energy = energy[48:16];
+  assign capture_energy = energy;
 
   assign capture_error_write = rep_valid;
   assign capture_error_parity = rep_parity;

@@ -1,6 +1,7 @@
 module pimc_slice_pwrite (
   input  logic               clk,
   input  logic               reset,
+  input  logic               checking,
   input  logic               enable,
   input  logic [1:0]         band,
   input  logic               slot_start,
@@ -291,7 +292,7 @@ module pimc_slice_pwrite (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking) begin
       if (write_even) begin
         assert (!written[{even_row, even_column}]);
       end

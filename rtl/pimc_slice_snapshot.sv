@@ -152,13 +152,25 @@ module pimc_slice_snapshot (
     end
   end
 
+  // regressor and shift turn to the next working buffer one cycle before the slot, for the
+  // operand prefetch; their last writes land by then
+  logic work_id;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      work_id <= 1'b1;
+    end else if (slot_timer == 7'(SLOT_CYCLES - 2)) begin
+      work_id <= capture_id;
+    end
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_work
-    assign work_u[i] = buffer_u[~capture_id][i];
+    assign work_u[i] = buffer_u[work_id][i];
   end
 
   assign work_error = buffer_error[~capture_id];
   assign work_energy = buffer_energy[~capture_id];
-  assign work_shift = buffer_shift[~capture_id];
+  assign work_shift = buffer_shift[work_id];
   assign work_fresh = buffer_fresh[~capture_id];
 
 endmodule

@@ -1,6 +1,7 @@
 module pimc_slice_update (
   input  logic               clk,
   input  logic               reset,
+  input  logic               checking,
   input  logic               scan_en,
 
   input  logic               restart,
@@ -88,7 +89,6 @@ module pimc_slice_update (
   logic              initial_p;
   logic signed [11:0] offset;
   logic [16:0]       magnitude_acc;
-  logic              delay;
 
   logic start_update;
   logic [4:0] leading;
@@ -134,7 +134,7 @@ module pimc_slice_update (
 
   // the stored exponent is 10 bits wide
   always_ff @(posedge clk) begin
-    if (!reset && start_update) begin
+    if (checking && start_update) begin
       assert (exponent_now >= -12'sd512 && exponent_now <= 12'sd511);
     end
   end
@@ -159,11 +159,21 @@ module pimc_slice_update (
   logic [16:0]        reciprocal;
   logic signed [11:0] weight_shift;
   logic signed [11:0] p_shift_amount;
+  logic [6:0]         weight_right;
+  logic               weight_saturate;
+  logic [6:0]         p_right;
+  logic               p_saturate;
 
   always_ff @(posedge clk) begin
     if (timer == 7'd42) begin
       weight_shift <= exponent_r - 12'(u_shift) - gamma_exponent + 12'sd24;
       p_shift_amount <= exponent_r - 12'(u_shift) - 12'(u_shift) - gamma_exponent + 12'sd23;
+    end
+    if (timer == 7'd43) begin
+      weight_saturate <= weight_shift >= 12'sd25;
+      weight_right <= (weight_shift < -12'sd52) ? 7'd76 : 7'(12'sd24 - weight_shift);
+      p_saturate <= p_shift_amount >= 12'sd25;
+      p_right <= (p_shift_amount < -12'sd52) ? 7'd76 : 7'(12'sd24 - p_shift_amount);
     end
   end
 
@@ -179,7 +189,6 @@ module pimc_slice_update (
     if (reset) begin
       active <= 1'b0;
       p_reload <= 1'b0;
-      delay <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         p_initial[b] <= 1'b1;
         exponent[b] <= '0;
@@ -187,9 +196,6 @@ module pimc_slice_update (
       end
     end else begin
       p_reload <= 1'b0;
-      if (timer == T_START) begin
-        delay <= pass_collides;
-      end
       if (restart) begin
         active <= 1'b0;
         for (int b = 0; b < 4; b++) begin
@@ -271,10 +277,11 @@ module pimc_slice_update (
   logic [2:0]  op_row [2];
   logic [2:0]  op_column [2];
   logic [1:0]  op_entry [2];
-  logic        op_diagonal [2];
   logic [49:0] a_operand [2];
-  logic [49:0] b_operand [2];
-  logic        op_conjugate [2];
+  logic [25:0] a_sum [2];
+  logic [24:0] b_operand [2];
+  logic [25:0] b_difference [2];
+  logic [25:0] b_sum [2];
 
   logic [2:0]  op_next [2];
   logic [2:0]  index_next [2];
@@ -284,6 +291,8 @@ module pimc_slice_update (
   logic [49:0] a_next [2];
   logic [49:0] b_next [2];
   logic        conjugate_next [2];
+  logic [45:0] u_ahead [2];
+  logic [35:0] m_word [2];
   logic        load_a [2];
   logic        load_b [2];
 
@@ -350,16 +359,59 @@ module pimc_slice_update (
   logic       t_issue;
   logic [2:0] t_index;
 
+  // write-back entries, decoded a cycle ahead
+  logic [8:0] entry_ahead [2];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      entry_ahead[l] <= reset ? '0 : write_back_entry(timer + 7'd2, l);
+    end
+  end
+
+  // the scaled regressor of the next pi or g operation, a cycle ahead; the snapshot
+  // presents the next slot's working buffer in the last cycle of a slot
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (timer == 7'(SLOT_CYCLES - 1) || timer <= 7'd34) begin
+        u_ahead[l] <= scale_u(work_u[{timer_next[1:0], 1'(l)}], (timer == 7'(SLOT_CYCLES - 1)) ? work_shift : shift_current);
+      end
+    end
+  end
+
+  // M of a pi operation, scaled by the slot's P shift
+  logic initial_now;
+  logic halve_now;
+
+  assign initial_now = (timer == 7'd0) ? p_initial[band] : initial_p;
+  assign halve_now = (timer == 7'd0) ? (shift_now == -5'sd1) : p_halve;
+  assign m_word[0] = m_even;
+  assign m_word[1] = m_odd;
+
   assign timer_next = (timer == 7'(SLOT_CYCLES - 1)) ? 7'd0 : timer + 7'd1;
+
+  // t operations: eight in a row from T_START, or from the cycle after on a pass collision
+  logic [3:0] t_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      t_count <= 4'd8;
+    end else if (timer == T_START - 7'd1) begin
+      t_count <= '0;
+    end else if (timer == T_START) begin
+      t_count <= {3'd0, !pass_collides};
+    end else begin
+      t_count <= t_count + 4'd1;
+    end
+  end
+
+  assign t_index = t_count[2:0];
 
   always_comb begin
     t_issue = 1'b0;
-    t_index = '0;
     if (timer == T_START) begin
       t_issue = !pass_collides;
     end else if (timer > T_START && timer <= T_START + 7'd8) begin
-      t_issue = (timer - T_START - 7'(delay)) <= 7'd7;
-      t_index = 3'(timer - T_START - 7'(delay));
+      t_issue = !t_count[3];
     end
   end
 
@@ -381,16 +433,24 @@ module pimc_slice_update (
       conjugate_next[l] = 1'b0;
       load_a[l] = 1'b0;
       load_b[l] = 1'b0;
-      entry = write_back_entry(timer_next, l);
+      entry = entry_ahead[l];
       m = '0;
       if (timer <= 7'd31) begin
         // pi = Mr un: B now, A straight from the P macro
         op_next[l] = OP_PI;
         row_next[l] = 3'(timer >> 2);
         column_next[l] = {timer[1:0], 1'(l)};
-        scaled = scale_u(work_u[{timer[1:0], 1'(l)}], shift_current);
+        scaled = u_ahead[l];
         b_next[l] = {{2{scaled[45]}}, scaled[45:23], {2{scaled[22]}}, scaled[22:0]};
         load_b[l] = 1'b1;
+        if (initial_now) begin
+          a_next[l] = (row_next[l] == column_next[l]) ? 50'sd32768 : '0;
+        end else if (halve_now) begin
+          a_next[l] = {25'(signed'(m_word[l][35:18]) >>> 1), 25'(signed'(m_word[l][17:0]) >>> 1)};
+        end else begin
+          a_next[l] = {25'(signed'(m_word[l][35:18])), 25'(signed'(m_word[l][17:0]))};
+        end
+        load_a[l] = 1'b1;
       end else if (timer >= 7'd32 && timer <= 7'd35) begin
         // g = Re sum conj(un) pi
         m = 3'(timer - 7'd32);
@@ -402,12 +462,13 @@ module pimc_slice_update (
         end else begin
           a_next[l] = {pi_im[{m[1:0], 1'(l)}], pi_re[{m[1:0], 1'(l)}]};
         end
-        scaled = scale_u(work_u[{m[1:0], 1'(l)}], u_shift);
+        scaled = u_ahead[l];
         b_next[l] = {{2{scaled[45]}}, scaled[45:23], {2{scaled[22]}}, scaled[22:0]};
         load_a[l] = 1'b1;
         load_b[l] = 1'b1;
       end else if (timer == 7'd36 && l == 0) begin
         b_next[l] = {{2{work_error[45]}}, work_error[45:23], {2{work_error[22]}}, work_error[22:0]};
+        conjugate_next[l] = 1'b1;
         load_b[l] = 1'b1;
       end else if (timer >= 7'd45 && timer <= 7'd49 && (l == 1 || timer <= 7'd47)) begin
         // k = pi r1
@@ -420,9 +481,9 @@ module pimc_slice_update (
         end
         a_next[l] = {pi_im[index_next[l]], pi_re[index_next[l]]};
         load_a[l] = 1'b1;
-      end else if (l == 0 && t_issue) begin
-        // t = k conj(e)
-        op_next[l] = OP_T;
+      end else if (l == 0 && timer >= T_START && timer <= T_START + 7'd8) begin
+        // t = k conj(e); the pass collision only gates the load, to keep it off the operand path
+        op_next[l] = t_issue ? OP_T : OP_NONE;
         index_next[l] = t_index;
         conjugate_next[l] = 1'b1;
         if (timer == T_START) begin
@@ -430,7 +491,7 @@ module pimc_slice_update (
         end else begin
           a_next[l] = {k_im[t_index], k_re[t_index]};
         end
-        load_a[l] = 1'b1;
+        load_a[l] = t_issue;
       end else if (entry[8]) begin
         // D = k_i conj(pi_j)
         op_next[l] = OP_D;
@@ -464,56 +525,42 @@ module pimc_slice_update (
       op_row[l] <= row_next[l];
       op_column[l] <= column_next[l];
       op_entry[l] <= entry_next[l];
-      op_diagonal[l] <= row_next[l] == column_next[l];
-      op_conjugate[l] <= conjugate_next[l];
       if (load_a[l]) begin
         a_operand[l] <= a_next[l];
+        a_sum[l] <= 26'(signed'(a_next[l][24:0])) + 26'(signed'(a_next[l][49:25]));
       end
       if (load_b[l]) begin
-        b_operand[l] <= b_next[l];
+        b_operand[l] <= b_next[l][24:0];
+        if (conjugate_next[l]) begin
+          b_difference[l] <= 26'(signed'(b_next[l][24:0])) + 26'(signed'(b_next[l][49:25]));
+          b_sum[l] <= 26'(signed'(b_next[l][24:0])) - 26'(signed'(b_next[l][49:25]));
+        end else begin
+          b_difference[l] <= 26'(signed'(b_next[l][24:0])) - 26'(signed'(b_next[l][49:25]));
+          b_sum[l] <= 26'(signed'(b_next[l][24:0])) + 26'(signed'(b_next[l][49:25]));
+        end
       end
     end
   end
 
   // lanes; column parity l goes to lane l during pi
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic [35:0] m_word;
-    logic signed [17:0] m_re;
-    logic signed [17:0] m_im;
-    logic signed [24:0] a_re;
-    logic signed [24:0] a_im;
     logic signed [24:0] b_re;
-    logic signed [24:0] b_im;
+    logic signed [25:0] b_difference_in;
+    logic signed [25:0] b_sum_in;
     logic [50:0] addend;
 
-    assign m_word = (l == 0) ? m_even : m_odd;
-
     always_comb begin
-      if (initial_p) begin
-        m_re = op_diagonal[l] ? 18'sd32768 : 18'sd0;
-        m_im = '0;
-      end else if (p_halve) begin
-        m_re = signed'(m_word[17:0]) >>> 1;
-        m_im = signed'(m_word[35:18]) >>> 1;
-      end else begin
-        m_re = signed'(m_word[17:0]);
-        m_im = signed'(m_word[35:18]);
-      end
-      if (op[l] == OP_PI) begin
-        a_re = 25'(m_re);
-        a_im = 25'(m_im);
-      end else begin
-        a_re = a_operand[l][24:0];
-        a_im = a_operand[l][49:25];
-      end
       if (op[l] == OP_K) begin
         b_re = 25'({1'b0, reciprocal});
-        b_im = '0;
+        b_difference_in = 26'({1'b0, reciprocal});
+        b_sum_in = 26'({1'b0, reciprocal});
+        addend = 51'(1 << 15);
       end else begin
-        b_re = b_operand[l][24:0];
-        b_im = b_operand[l][49:25];
+        b_re = b_operand[l];
+        b_difference_in = b_difference[l];
+        b_sum_in = b_sum[l];
+        addend = '0;
       end
-      addend = (op[l] == OP_K) ? 51'(1 << 15) : '0;
     end
 
     pimc_slice_cmul #(
@@ -521,15 +568,16 @@ module pimc_slice_update (
       .B_WIDTH  (25),
       .OUT_WIDTH(51)
     ) u_lane (
-      .clk      (clk),
-      .a_re     (a_re),
-      .a_im     (a_im),
-      .b_re     (b_re),
-      .b_im     (b_im),
-      .conjugate(op_conjugate[l]),
-      .addend   (addend),
-      .p_re     (product_re[l]),
-      .p_im     (product_im[l])
+      .clk         (clk),
+      .a_re        (a_operand[l][24:0]),
+      .a_im        (a_operand[l][49:25]),
+      .a_sum       (a_sum[l]),
+      .b_re        (b_re),
+      .b_difference(b_difference_in),
+      .b_sum       (b_sum_in),
+      .addend      (addend),
+      .p_re        (product_re[l]),
+      .p_im        (product_im[l])
     );
   end
 
@@ -662,7 +710,7 @@ module pimc_slice_update (
     .g             (acc_re),
     .offset        (offset),
     .lambda_shift  (lambda),
-    .check         (active && timer == 7'd42),
+    .check         (checking && active && timer == 7'd42),
     .positive      (g_positive),
     .gamma_exponent(gamma_exponent),
     .reciprocal    (reciprocal)
@@ -691,12 +739,14 @@ module pimc_slice_update (
   logic signed [24:0] shifted_im [2];
 
   for (genvar l = 0; l < 2; l++) begin : g_shift
-    logic signed [11:0] amount;
-    assign amount = (l == 0 && op_s2[l] == OP_T) ? weight_shift : p_shift_amount;
-    pimc_slice_shift #(.IN_WIDTH(51), .OUT_WIDTH(25), .SHIFT_WIDTH(12)) u_re (
-      .clk(clk), .value(product_re[l]), .shift(amount), .result(shifted_re[l]));
-    pimc_slice_shift #(.IN_WIDTH(51), .OUT_WIDTH(25), .SHIFT_WIDTH(12)) u_im (
-      .clk(clk), .value(product_im[l]), .shift(amount), .result(shifted_im[l]));
+    logic [6:0] right;
+    logic       saturate;
+    assign right = (l == 0 && op_s2[l] == OP_T) ? weight_right : p_right;
+    assign saturate = (l == 0 && op_s2[l] == OP_T) ? weight_saturate : p_saturate;
+    pimc_slice_shift #(.IN_WIDTH(51), .OUT_WIDTH(25), .RIGHT_WIDTH(7)) u_re (
+      .clk(clk), .value(product_re[l]), .right(right), .saturate(saturate), .result(shifted_re[l]));
+    pimc_slice_shift #(.IN_WIDTH(51), .OUT_WIDTH(25), .RIGHT_WIDTH(7)) u_im (
+      .clk(clk), .value(product_im[l]), .right(right), .saturate(saturate), .result(shifted_im[l]));
   end
 
   // weights as read
@@ -733,7 +783,7 @@ module pimc_slice_update (
 
   // the weights must be in before the first w' is formed
   always_ff @(posedge clk) begin
-    if (!reset && active && timer == 7'd49) begin
+    if (checking && active && timer == 7'd49) begin
       assert (reads_done);
     end
   end
@@ -771,9 +821,7 @@ module pimc_slice_update (
 
   logic [45:0] weight_selected;
 
-  always_ff @(posedge clk) begin
-    weight_selected <= weight[index_h1[0]];
-  end
+  assign weight_selected = weight[index_h2[0]];
   assign weight_write = active && !restart && (op_h2[0] == OP_T);
   assign weight_write_address = {band, index_h2[0]};
   assign weight_write_data = {add_saturate(weight_selected[45:23], shifted_im[0]), add_saturate(weight_selected[22:0], shifted_re[0])};
@@ -799,11 +847,11 @@ module pimc_slice_update (
     read_odd = 1'b0;
     address_even = '0;
     address_odd = '0;
-    if (timer >= 7'(SLOT_CYCLES - 2) || timer <= 7'd29) begin
-      // pi reads at slot cycles 0 to 31, issued two cycles ahead
+    if (timer >= 7'(SLOT_CYCLES - 3) || timer <= 7'd28) begin
+      // M for the pi operations, read three cycles ahead of their issue
       read_even = 1'b1;
       read_odd = 1'b1;
-      address_even = (timer >= 7'(SLOT_CYCLES - 2)) ? {band + 2'd1, 5'(timer + 7'd2 - 7'(SLOT_CYCLES))} : {band, 5'(timer + 7'd2)};
+      address_even = (timer >= 7'(SLOT_CYCLES - 3)) ? {band + 2'd1, 5'(timer + 7'd3 - 7'(SLOT_CYCLES))} : {band, 5'(timer + 7'd3)};
       address_odd = address_even;
     end else begin
       if (op[0] == OP_D) begin
@@ -851,7 +899,7 @@ module pimc_slice_update (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && pending && (timer >= 7'(SLOT_CYCLES - 2) || timer <= 7'd29)) begin
+    if (checking && pending && (timer >= 7'(SLOT_CYCLES - 3) || timer <= 7'd28)) begin
       assert (address_even[6:5] != pending_band);
     end
   end
@@ -859,6 +907,7 @@ module pimc_slice_update (
   pimc_slice_pwrite u_pwrite (
     .clk              (clk),
     .reset            (reset),
+    .checking         (checking),
     .enable           (active && !restart),
     .band             (band),
     .slot_start       (timer == 7'd0),

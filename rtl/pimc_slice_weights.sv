@@ -1,6 +1,7 @@
 module pimc_slice_weights (
   input  logic        clk,
   input  logic        reset,
+  input  logic        checking,
   input  logic        restart,
 
   input  logic        filter_request,
@@ -74,7 +75,8 @@ module pimc_slice_weights (
     .wr_data(write_data)
   );
 
-  // valid bits follow the macro: a read sees writes of earlier cycles only
+  // valid bits follow the macro: a read sees writes of earlier cycles only, and a read in
+  // the restart cycle already sees the cleared bits, so no pass mixes old and zero weights
   always_ff @(posedge clk) begin
     if (reset || restart) begin
       valid <= '0;
@@ -84,7 +86,7 @@ module pimc_slice_weights (
   end
 
   always_ff @(posedge clk) begin
-    read_valid <= valid[read_address];
+    read_valid <= valid[read_address] && !restart;
     valid_q <= read_valid;
     data_q <= macro_data;
   end
@@ -103,7 +105,7 @@ module pimc_slice_weights (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && read_enable && write_enable && update_write_q) begin
+    if (checking && read_enable && write_enable && update_write_q) begin
       assert (read_address != write_address);
     end
   end
