@@ -1,0 +1,8 @@
+create_clock -name core_clk -period 10000 [get_ports clk]
+
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+set typical_only_macros {fakeregfile_128x64 fakeregfile_32x46}
+source constraints/pimc_common.tcl
+source constraints/pimc_slice.tcl

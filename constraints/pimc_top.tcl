@@ -1,0 +1,61 @@
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+set core_period [get_property [get_clocks core_clk] period]
+
+# transmit and receive streams
+set inputs [get_ports {tx_tvalid tx_tdata rx_tvalid rx_tdata}]
+set_input_delay {*}$core -max [expr {0.45 * $core_period}] $inputs
+set_input_delay {*}$core -min 0 $inputs
+
+# cleaned receive stream
+set outputs [get_ports {clean_tvalid clean_tdata}]
+set_output_delay {*}$core -max [expr {0.40 * $core_period}] $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# Scan ports pass straight to the partitions' chains, whose own side takes 30% of
+# the period, so the tester side gets the same 30% and the route across the top 40%.
+# Bit 40 carries the chain of the APB side and counts from apb_clk.
+set apb_chain {scan_in[40] scan_out[40]}
+set inputs {}
+set outputs {}
+foreach port [get_ports {scan_en scan_in[*] scan_out[*]}] {
+  set name [get_full_name $port]
+  if {$name in $apb_chain} continue
+  if {[string match scan_out* $name]} { lappend outputs $port } else { lappend inputs $port }
+}
+set scan_outside [expr {0.30 * $core_period}]
+set_input_delay {*}$core -max $scan_outside $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max $scan_outside $outputs
+set_output_delay {*}$core -min 0 $outputs
+set apb_outside [expr {0.30 * [get_property [get_clocks apb_clk] period]}]
+set_input_delay {*}$apb -max $apb_outside [get_ports {scan_in[40]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$apb -max $apb_outside [get_ports {scan_out[40]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[40]}]
+
+# control port
+set inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
+set_input_delay {*}$apb -max 4500 $inputs
+set_input_delay {*}$apb -min 0 $inputs
+set outputs [get_ports {apb_prdata apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 4500 $outputs
+set_output_delay {*}$apb -min 0 $outputs
+
+# asynchronous resets
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_presetn]
+# rst_n and apb_presetn reach only the first stages of their pimc_reset_sync, which
+# release the reset a cycle later, so one core period bounds them
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n apb_presetn}]
+# assertion is asynchronous, so there is no removal check to keep
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# core_clk and apb_clk crossings
+foreach {from to} {core_clk apb_clk apb_clk core_clk} {
+  # Requests and acknowledgements pass pimc_sync synchronizers, and address and data are
+  # held stable while the handshake is open, so one core period bounds each direction.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
+  # the synchronizers give the hold margin
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

@@ -1,0 +1,74 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+LEVELS := pimc_slice pimc_fbank pimc_top
+PARTITIONS := pimc_slice pimc_fbank
+
+# each level reads only the files below its top, so an edit elsewhere does not rebuild it
+rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(shell $(PYTHON) flow/rtl_files.py $(1)))
+FLOW_BUILD ?= build
+
+# The platform's list is replaced, not extended, on make's command line. DFFHQx4 has no
+# scan twin and the negative-edge flops are left to DFFLQN for the same reason.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" RTL_FILES="$(call rtl_files,$(1))" FLOW_BUILD=$(FLOW_BUILD)
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
+.PHONY: $(addprefix views-,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) ci-place
+
+VIEW_SOURCE ?= 4_cts
+
+# The netlist alone, so that the top synthesizes before its partitions have views.
+$(addprefix synth-,$(LEVELS)): synth-%:
+	$(call orfs,$*) $(call results,$*)/1_2_yosys.v
+	$(if $(filter pimc_top,$*),$(PYTHON) flow/unparameterize.py $(call results,$*)/1_2_yosys.v $(PARTITIONS))
+	ln -sf results/asap7/$*/base/1_2_yosys.v $(FLOW_BUILD)/$*/synth.v
+
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
+	$(PYTHON) flow/floorplan.py $* $(FLOW_BUILD)
+	$(call orfs,$*) floorplan
+
+$(addprefix place-,$(LEVELS)): place-%: floorplan-%
+	$(call orfs,$*) place
+	ln -sf results/asap7/$*/base/3_place.odb $(FLOW_BUILD)/$*/placed.odb
+	$(call orfs,$*) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
+
+$(addprefix cts-,$(LEVELS)): cts-%: place-%
+	$(call orfs,$*) cts
+
+$(addprefix route-,$(LEVELS)): route-%: cts-%
+	$(call orfs,$*) route
+
+$(addprefix final-,$(LEVELS)): final-%: route-%
+	$(call orfs,$*) finish
+
+# partition views for the top, one session a corner
+$(addprefix views-,$(PARTITIONS)): views-%: cts-%
+	mkdir -p $(FLOW_BUILD)/$*/views
+	for corner in slow typical fast; do \
+		$(call orfs,$*) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(FLOW_BUILD)/$*/views \
+			run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+floorplan-pimc_top: views-pimc_slice views-pimc_fbank
+
+ci-place: place-pimc_slice
+
+# databases that the early sign-off run reads
+SLICE_PLACED_ODB ?= $(FLOW_BUILD)/pimc_slice/placed.odb
+FBANK_SYNTH_V ?= $(FLOW_BUILD)/pimc_fbank/synth.v
+TOP_SYNTH_V ?= $(FLOW_BUILD)/pimc_top/synth.v
+
+.PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan: check-floorplan-pimc_slice
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
+	$(PYTHON) scripts/check_floorplan.py $* $(call results,$*)
+
+$(addprefix clean-,$(LEVELS)): clean-%:
+	rm -rf $(FLOW_BUILD)/$*

@@ -1,0 +1,15 @@
+export DESIGN_NAME = pimc_slice
+include flow/common.mk
+
+# synthesis
+export LEVEL_SDC = constraints/pimc_slice.func.sdc
+export SDC_FILE = $(LEVEL_SDC)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# floorplan
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = flow/pdn_partition.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
