@@ -731,26 +731,29 @@ def case_modes():
         return held and updated
 
     # the held write lands a fixed distance after the band's pass, so the tap is chosen to keep the
-    # landing clear of that tap's read in every timing variant
-    model = checkpoint(case, 2800)
-    for tap in (5, 6, 7, 0, 1, 2, 3, 4):
-        target = target[:2] + (tap,)
-        try:
-            at = place(case, model, 3000, lambda t: [
-                pm.ApbOp(pm.KIND_WRITE, t, reg("ctrl"), ENABLE),
-                pm.ApbOp(pm.KIND_WRITE, t + 70, pm.window_address(*target, 1), target_q)],
-                variants, accept=adapt_off_accept, prefilter=adapt_off_prefilter, tries=100)
-            break
-        except RuntimeError:
-            continue
-    else:
-        raise RuntimeError("modes: no tap keeps the held window write robust")
-    case.notes.append(f"ADAPT cleared at {at} inside an update of band {target[1]}, "
-                      f"window write of tap {target[2]} at {at + 70}")
-    at = case.sequence(at + 400, [(pm.KIND_READ, pm.window_address(*target, 0), 0),
-                                  (pm.KIND_READ, pm.window_address(*target, 1), 0)])
-    model = checkpoint(case, at - 100)
-    at = place(case, model, at + 200, lambda t: [pm.ApbOp(pm.KIND_WRITE, t, reg("ctrl"), ENABLE | ADAPT)], variants)
+    # landing clear of that tap's read in every timing variant; slices 1 and 0 each get one
+    at = 2800
+    for held_slice, held_band in ((1, 2), (0, 1)):
+        target = (held_slice, held_band, 5)
+        model = checkpoint(case, at)
+        for tap in (5, 6, 7, 0, 1, 2, 3, 4):
+            target = target[:2] + (tap,)
+            try:
+                at = place(case, model, at + 200, lambda t: [
+                    pm.ApbOp(pm.KIND_WRITE, t, reg("ctrl"), ENABLE),
+                    pm.ApbOp(pm.KIND_WRITE, t + 70, pm.window_address(*target, 1), target_q)],
+                    variants, accept=adapt_off_accept, prefilter=adapt_off_prefilter, tries=100)
+                break
+            except RuntimeError:
+                continue
+        else:
+            raise RuntimeError("modes: no tap keeps the held window write robust")
+        case.notes.append(f"ADAPT cleared at {at} inside an update of slice {target[0]} band {target[1]}, "
+                          f"window write of tap {target[2]} at {at + 70}")
+        at = case.sequence(at + 400, [(pm.KIND_READ, pm.window_address(*target, 0), 0),
+                                      (pm.KIND_READ, pm.window_address(*target, 1), 0)])
+        model = checkpoint(case, at - 100)
+        at = place(case, model, at + 200, lambda t: [pm.ApbOp(pm.KIND_WRITE, t, reg("ctrl"), ENABLE | ADAPT)], variants)
 
     model = checkpoint(case, at + 800)
     at = place(case, model, at + 1000, lambda t: [pm.ApbOp(pm.KIND_WRITE, t, reg("align_delay"), 101)], variants)
