@@ -1,0 +1,56 @@
+LEVELS := pimc_slice pimc_fbank pimc_top
+PYTHON ?= python3
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES ?= 4
+
+.PHONY: all test tables cases model-test model-long bench early signoff views
+.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+
+all: test
+
+# generated sources
+tables:
+	$(PYTHON) model/gen_tables.py --check
+
+cases:
+	$(PYTHON) model/gen_cases.py --check
+
+# reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+model-long:
+	$(PYTHON) -m pytest -q -m long model
+
+# function at every level: lock, design, bench and mutants
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%: tables cases
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$*.bench
+
+# constraints and taps before routing: the slice as placed, the others as synthesized
+early: $(addprefix early-,$(LEVELS))
+
+early-pimc_slice: ci-place
+	signoff run signoff/pimc_slice.toml --early $(SLICE_PLACED_ODB) --out $(SIGNOFF_OUT)/pimc_slice.early
+
+early-pimc_fbank: synth-pimc_fbank
+	signoff run signoff/pimc_fbank.toml --early $(FBANK_SYNTH_V) --out $(SIGNOFF_OUT)/pimc_fbank.early
+
+early-pimc_top: synth-pimc_top
+	signoff run signoff/pimc_top.toml --early $(TOP_SYNTH_V) --out $(SIGNOFF_OUT)/pimc_top.early
+
+# what CI runs
+test: model-test bench early check-floorplan
+
+views: $(addprefix views-,pimc_slice pimc_fbank)
+
+# every level from its sources to sign-off
+$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$*
+
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-pimc_top: signoff-pimc_slice signoff-pimc_fbank
+
+include flow/flow.mk

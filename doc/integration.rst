@@ -1,0 +1,105 @@
+Pademelon-PIMC integration notes
+================================
+
+Pademelon-PIMC is delivered as one hardened top, ``pimc_top``, which contains four placements of the hardened RLS slice ``pimc_slice`` and one hardened filter bank ``pimc_fbank``.
+This document gives what chip integration needs beyond the interface document: clocks and resets, the views, the floorplan and its derived sizes, scan, and the power grid.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - used by
+   * - ``core_clk``
+     - ``clk``
+     - 1050.06 ps (952.32 MHz) in the base revision, 1017.25 ps (983.04 MHz) after the timing ECO
+     - everything except the APB slave side
+   * - ``apb_clk``
+     - ``apb_pclk``
+     - 10 ns, asynchronous to ``core_clk``
+     - APB slave side of the bridge
+
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is held at 1.
+``rst_n`` and ``apb_presetn`` are asynchronous and active low.
+Each has its own two-flop synchronizer, whose flops are the only ones with an asynchronous clear and are left out of scan.
+The APB side and the core side meet only through the request and acknowledge synchronizers of the bridge, whose paths are bounded by one core period in the constraints.
+
+Port timing
+-----------
+
+The constraints in ``constraints/`` are arranged by clock and interface, in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - reference
+   * - ``tx_*``, ``rx_*``
+     - input delay 45% of the period
+     - mean clock arrival at the port registers
+   * - ``clean_*``
+     - output delay 40% of the period
+     - mean clock arrival at the port registers
+   * - ``apb_*``
+     - 4.5 ns in and out
+     - ``apb_clk``
+   * - every port
+     - driven by ``BUFx4_ASAP7_75t_L``, loaded with 4 fF
+     -
+
+Every port is registered at the top's edge.
+Every partition port is registered at the partition's edge on both sides, with only buffers between port and flop.
+The partition constraints give each partition's own part of a port path 30% of the period and the outside 70%: 40% for the route across the channel and 30% for the far partition's own part.
+
+Views
+-----
+
+``make views`` writes, for each partition, the LEF abstract, Liberty views at the slow and fast corners (each written in a session with that corner alone, from a constraint file without a driving cell), the netlist and the SPEF.
+The top is timed by these views.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: the input strip, slices 0 and 1 stacked in orientation R0, the filter bank, slices 2 and 3 stacked in MY so that their pins face west, and the east strip with the PLL keep-out of 40 × 40 µm at the northeast corner and the alignment macro below it.
+The APB bridge and the register file sit south of the filter bank beside the APB pins.
+Channels between partitions are 10 µm, against a limit of 12 µm.
+The PLL area carries a placement blockage and routing blockages on M1 to M7.
+
+Outlines are derived by ``flow/floorplan.py`` from each level's synthesized area, the specification's starting utilization (54% for the slice, 52% for the filter bank) and the macro areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after placement
+     - die (µm)
+     - utilization
+     - run
+   * - ``pimc_fbank``
+     - 61,470
+     - 79.5 × 252.2
+     - 52.0%
+     - ``runs/003-fbank-placement.rst``
+
+The slice keeps its pins on the face toward the filter bank and its two P macros along the opposite face.
+The filter bank takes slices 0 and 1 and the ``smp_`` inputs on its west face, slices 2 and 3, ``fwd_`` and ``syn_`` on its east face, and the reset, status and scan pins on its south face.
+Every RAM is turned so that its pin edge faces the cells that it talks to.
+
+Scan
+----
+
+Scan flops replace the functional flops after synthesis, and the chains are stitched by location after global placement, each within one partition and one clock domain.
+The top's ``scan_in`` and ``scan_out`` carry one bit per chain: bits 0 to 7 for slice 0, 8 to 15 for slice 1, 16 to 23 for slice 2, 24 to 31 for slice 3, 32 to 39 for the filter bank and 40 to 47 for the top's own logic.
+No chain ends on a synchronizer's first stage.
+
+Power grid
+----------
+
+Partitions carry rails on M1 and M2 and straps on M5 and M6, with block pins on M6.
+The top adds M7 straps and an M8 and M9 mesh, fed at bump points on M9.
+The static IR-drop limit of 2.5% per rail is shared as 0.5% in each partition and 2.0% at the top.
