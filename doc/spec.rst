@@ -336,7 +336,8 @@ Cycles count from the slot start.
      -
      - 91, bound 96
 
-With ``MAC_LANES`` = 1 the same sequence runs on one lane, π takes 64 cycles and the write-back 72, an update takes about 170 cycles, slots last 192 cycles and a band is refreshed every 768 cycles, which misses the bound of 384.
+The RTL implements ``MAC_LANES`` = 2, and any other value stops elaboration.
+With ``MAC_LANES`` = 1 the same sequence would run on one lane: π would take 64 cycles and the write-back 72, an update about 170 cycles, slots would last 192 cycles and a band would be refreshed every 768 cycles, which misses the bound of 384.
 
 Weight writes and filter passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,8 +440,26 @@ A change in one is a change of this specification.
      - 7
      - cycles after the filter bank's port cycle of strobe 16(m+4) by which block m's replicas must be in
    * - ``APB_EFFECT``
-     - 2 to 5
-     - core cycles from the ``apb_pclk`` edge that samples ``PENABLE`` high to the cycle in which a register write takes effect
+     - 3 to 5
+     - core cycles from the ``apb_pclk`` edge that samples ``PENABLE`` high to the cycle in which a register write takes effect (4 when ``apb_pclk`` rises half a core period after a core edge)
+   * - ``L_SMP``
+     - 15
+     - cycles from a strobe's port cycle to its ``smp_valid`` at the filter bank's port
+   * - ``L_FWD``
+     - 2
+     - cycles from ``smp_valid`` to ``fwd_valid`` at the filter bank's ports
+   * - ``L_SYN``
+     - 12
+     - cycles from ``smp_valid`` to ``syn_valid`` at the filter bank's ports
+   * - ``L_SUB``
+     - 48
+     - cycles from the ``smp_valid`` of a block's last strobe to local band 0 on the ``sub`` buses
+   * - ``L_SLPASS``
+     - 7
+     - cycles from local band 0 at a slice's ``sub`` port to the read of w_0 by its pass
+   * - ``T_REP``
+     - 13
+     - cycles from the read of w_0 by a pass to its replica at the slice's ``rep`` port
 
 Floorplan
 ---------

@@ -20,4 +20,7 @@ pattern = re.compile(rf"^(\s*)({modules})\s+#\(\s*((?:\.\w+\([^()]*\)\s*,?\s*)*)
 found = pattern.findall(text)
 for indent, module, values in found:
     print(f"unparameterize.py: {module} {' '.join(values.split())}")
-path.write_text(pattern.sub(r"\1\2 ", text))
+result = pattern.sub(r"\1\2 ", text)
+# leave the file and its date alone when nothing changes, so the flow does not rerun
+if result != text:
+    path.write_text(result)

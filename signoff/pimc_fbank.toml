@@ -36,3 +36,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Every partition port is registered at its edge, so the partition's own part of a port
+# path is one flop and buffers, and the outside takes 70% of the period.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -35,3 +35,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# hardened partitions, timed by their placed views
+[[macro]]
+name = "pimc_slice"
+lef = "build/pimc_slice/views/pimc_slice.lef"
+lib = { slow = "build/pimc_slice/views/pimc_slice_slow.lib", typical = "build/pimc_slice/views/pimc_slice_typical.lib", fast = "build/pimc_slice/views/pimc_slice_fast.lib" }
+
+[[macro]]
+name = "pimc_fbank"
+lef = "build/pimc_fbank/views/pimc_fbank.lef"
+lib = { slow = "build/pimc_fbank/views/pimc_fbank_slow.lib", typical = "build/pimc_fbank/views/pimc_fbank_typical.lib", fast = "build/pimc_fbank/views/pimc_fbank_fast.lib" }
+
+# scan ports: the tester's side takes 30% of the period
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# shift mode keeps the functional budgets at its own period
+[[timing.port]]
+name = ["tx_*", "rx_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = ["clean_*"]
+modes = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0, 4.5]
+output_ns = [0, 4.5]

@@ -16,3 +16,7 @@ export PDN_TCL = flow/pdn_top.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# Repair buffers on the top's long scan and port nets can land over a hardened slice, up
+# to about 60 um from the nearest row; the default search of 500 sites and 100 rows
+# (27 um) left one such buffer unplaced (DPL-0036). The limits here are in um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 250}
