@@ -48,6 +48,9 @@ The constraints in ``constraints/`` are arranged by clock and interface, in ps a
    * - ``apb_*``
      - 4.5 ns in and out
      - ``apb_clk``
+   * - ``scan_*``
+     - 30% of the period in and out, bit 40 against ``apb_clk``
+     - mean clock arrival at the port registers
    * - every port
      - driven by ``BUFx4_ASAP7_75t_L``, loaded with 4 fF
      -
@@ -59,15 +62,16 @@ The partition constraints give each partition's own part of a port path 30% of t
 Views
 -----
 
-``make views`` writes, for each partition, the LEF abstract, Liberty views at the slow and fast corners (each written in a session with that corner alone, from a constraint file without a driving cell), the netlist and the SPEF.
-The top is timed by these views.
+``make views`` writes, for each partition, the LEF abstract and Liberty views at the slow, typical and fast corners, each written in a session with that corner alone and read without port drivers, from the database after the partition's clock tree.
+The top is placed and timed with these views.
+The netlist, SPEF and GDS of each partition come with routing, which this revision has not reached.
 
 Floorplan
 ---------
 
 The floorplan follows the data flow from west to east: the input strip, slices 0 and 1 stacked in orientation R0, the filter bank, slices 2 and 3 stacked in MY so that their pins face west, and the east strip with the PLL keep-out of 40 × 40 µm at the northeast corner and the alignment macro below it.
 The APB bridge and the register file sit south of the filter bank beside the APB pins.
-Channels between partitions are 10 µm, against a limit of 12 µm.
+Channels between partitions are 10.37 µm, against a limit of 12 µm.
 The PLL area carries a placement blockage and routing blockages on M1 to M7.
 
 Outlines are derived by ``flow/floorplan.py`` from each level's synthesized area, the specification's starting utilization (54% for the slice, 52% for the filter bank) and the macro areas.
@@ -80,11 +84,21 @@ Outlines are derived by ``flow/floorplan.py`` from each level's synthesized area
      - die (µm)
      - utilization
      - run
+   * - ``pimc_slice``
+     - 70,340
+     - 127.44 × 152.82
+     - 53.9%
+     - ``runs/006-final-partition-placements.rst``
    * - ``pimc_fbank``
-     - 61,470
-     - 79.5 × 252.2
-     - 52.0%
-     - ``runs/003-fbank-placement.rst``
+     - 61,694
+     - 79.488 × 253.26
+     - 51.9%
+     - ``runs/006-final-partition-placements.rst``
+   * - ``pimc_top``
+     - 22,685 of its own
+     - 482.544 × 322.38
+     - 67% with the partitions
+     - ``runs/007-top-placement.rst``
 
 The slice keeps its pins on the face toward the filter bank and its two P macros along the opposite face.
 The filter bank takes slices 0 and 1 and the ``smp_`` inputs on its west face, slices 2 and 3, ``fwd_`` and ``syn_`` on its east face, and the reset, status and scan pins on its south face.
@@ -94,7 +108,9 @@ Scan
 ----
 
 Scan flops replace the functional flops after synthesis, and the chains are stitched by location after global placement, each within one partition and one clock domain.
-The top's ``scan_in`` and ``scan_out`` carry one bit per chain: bits 0 to 7 for slice 0, 8 to 15 for slice 1, 16 to 23 for slice 2, 24 to 31 for slice 3, 32 to 39 for the filter bank and 40 to 47 for the top's own logic.
+The top's ``scan_in`` and ``scan_out`` carry one bit per chain: bits 0 to 7 for slice 0, 8 to 15 for slice 1, 16 to 23 for slice 2, 24 to 31 for slice 3, 32 to 39 for the filter bank and 40 to 47 for the top's own logic, of which bit 40 is the chain of the APB side on ``apb_clk``.
+The slice has 6,509 scan flops in its 8 chains and the filter bank 11,023, so their chains hold about 810 and 1,380 flops.
+ASAP7's scan flop has only an inverted output, so every chain inverts at each stage.
 No chain ends on a synchronizer's first stage.
 
 Power grid

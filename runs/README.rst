@@ -107,3 +107,14 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      - 61,694
      - 9,335.2
+   * - 007
+     - top
+     - ``57316d9``
+     - placement
+     - −5.2
+     - −19.7
+     -
+     -
+     -
+     - 22,685
+     - 3,057.0
