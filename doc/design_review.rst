@@ -5,83 +5,99 @@ The plan was reviewed against the requirements by working concrete cases through
 Each row gives a case that failed on the plan, its severity, the fix taken into the specification, and the test or run that covers it.
 Runs named ``test=NAME`` are runs of the testbench ``pimc_tb`` on the case ``tests/cases/NAME``.
 Tests named ``test_*`` are in ``model/test_model.py``.
+The status column gives the result on the design as committed with this table, from ``make bench`` and ``make model-test``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 8 27 20 10
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - R1
      - P′[r][c] and P′[c][r] rounded apart leave one LSB of anti-Hermitian error per update, which 1/λ grows until the band diverges (about 1,500 updates at ``LAMBDA_SHIFT`` = 7).
      - serious
      - P′ is computed on and above the diagonal, the diagonal is forced real, and each off-diagonal entry is written with its conjugate mirror.
      - ``test_long_run_hermitian`` (100,000 updates of one band), the slice's assertion on mirrored P writes, ``test=workload`` bit-exact against the model
+     - all pass
    * - R2
      - Eight weight writes on one write port and a two-cycle k made the update 95 cycles, and a filter pass in cycles 88 to 95 pushed the last weight write to about cycle 103.
      - serious
      - Weights are read into flops early in the slot, g is formed on idle lanes, and the eight writes start at cycle 54, moved by one cycle when a pass of the band reads its first weight there.
      - ``test=workload`` figures ``update_cycles`` and ``refresh_cycles``, ``test=modes`` with a filter pass starting in the write cycle
+     - pass (91 and 384 cycles)
    * - R3
      - With no basis energy each update scales P by 1/λ, so the exponent overruns within milliseconds and γ can be zero or negative when traffic returns.
      - serious
      - Slots stay idle below ``UPD_FLOOR``, γ is clamped to at least λ, the exponent is capped at ``P_INIT``, and ``LAMBDA_SHIFT`` is held to 4 to 12.
      - ``test=gap`` (200 slots per band) against the model, ``test_long_gap``
+     - pass; ``test_long_gap`` runs in ``make model-long``
    * - R4
      - ``CTRL.RESTART`` during a write-back let the resumed update write rows built from the old P, and old snapshots still counted as fresh.
      - serious
      - Restart aborts the update with no further write and clears both snapshot buffers.
      - ``test=restart`` bit-exact against the model, ``test_restart_abort``
+     - pass
    * - R5
      - The analysis banks, the alignment buffer and the first update read macro words never written since reset, so a four-state simulation went unknown and old samples leaked after a reset.
      - serious
      - Every history and the alignment buffer count the words written since reset and read unwritten words as zero. Reset sets ``p_init`` and clears the weight valid bits.
      - ``test=reset_core`` against the model, gate simulation from random and all-ones starts, and the four-state Icarus simulation
+     - ``test=reset_core`` passes; gate and four-state simulation not run yet
    * - R6
      - A core reset overlapping an APB write let the core perform the write after its reset while the bridge completed with ``PSLVERR``.
      - serious
      - The core side decides every outcome and returns it with the acknowledgement, and a request that it meets in reset or finds open when it leaves reset gets the error bit.
      - ``test=reset_overlap``
+     - pass
    * - R7
      - Saturating the basis to 16 bits before the NCO let a peak of (32767, 32767) rotated by 45° overflow.
      - moderate
      - The rotation runs at 24 bits and rounding and saturation follow it.
      - ``test=nco_peak`` against the model
+     - pass
    * - R8
      - A 128-cycle restart held the weight read port, so filter passes were lost and the synthesis raised ``REP_MISSING``.
      - moderate
      - Restart is a one-cycle flag operation that stalls nothing.
      - ``test=restart``, which also checks that ``REP_MISSING`` stays 0
+     - pass
    * - R9
      - Replica subband samples of 46 bits did not fit two to a 64-bit word of the synthesis history.
      - moderate
      - The inverse transform output is rounded to 16-bit I/Q before the history.
      - ``test_filter_bank_reconstruction``, ``test=workload`` bit-exact
+     - pass (0.54 LSB rms added)
    * - C1
      - With a large ``P_INIT`` and eight equal taps, rounding of the stored P gave uᴴPu = −3, the γ clamp then turned k the wrong way and the weights diverged, while P stayed Hermitian and bounded.
      - serious
      - The write-back adds 8 LSB to the diagonal, above the worst rounding error of one write-back. If g ≤ 0 nonetheless, the update writes nothing and reloads the band's P as ``P_INIT``·I, keeping w.
      - ``test_long_run_hermitian`` checks uᴴPu > 0, ``test_reload_on_negative_g``
+     - pass
    * - C2
      - Weights loaded over APB after a reset or restart read as zero until a write-back that never comes while ADAPT is 0.
      - serious
      - One valid bit per weight word, set by any weight write and cleared by restart. ``p_init`` is separate per band and cleared when the band's first P write-back has finished.
      - ``test=frozen`` (weights written after reset with ADAPT at 0), ``test=modes`` (restart followed by window writes)
+     - pass
    * - C3
      - A transmit gap changed the pairing of transmit and receive samples for good, so a converged replica could add to the PIM.
      - serious
      - The transmit buffer has an operating fill of two, and after reset, underrun or overrun it supplies zeros or discards entries until that fill is reached. Dropped strobes also consume a transmit sample.
      - ``test=gap`` (pairing after the gap equals pairing before), ``test_tx_pairing_after_gap``
+     - pass
    * - C4
      - An update in flight when ADAPT was cleared wrote old w + ke* over a weight that software had written and seen acknowledged.
      - serious
      - A window write, and its ``PREADY``, are held until no update is in flight, and no update starts while ADAPT is 0.
      - ``test=modes``
+     - pass
    * - F1
      - Analysis followed by synthesis with unit subband gains reconstructs white noise only to about −10 dB, because a critically sampled DFT bank with a 64-tap prototype aliases at every band edge. The achievable cancellation depth is bounded by this.
      - moderate
      - None within the plan, which fixes a critically sampled bank. The figure is measured and kept in the specification.
      - ``test_filter_bank_reconstruction``
+     - measured, −9.1 dB

@@ -2,7 +2,7 @@ Pademelon-PIMC specification
 ============================
 
 Pademelon-PIMC cancels third-order passive intermodulation (PIM) in one receive path of an FDD radio unit.
-The transmit baseband x is raised to the basis x·|x|², scaled, shifted by the duplex offset and split into 16 subbands by a critically sampled DFT analysis bank with a 64-tap prototype.
+The transmit baseband x is raised to the basis x·\|x\|², scaled, shifted by the duplex offset and split into 16 subbands by a critically sampled DFT analysis bank with a 64-tap prototype.
 A second analysis bank splits the receive stream.
 In each subband an 8-tap complex RLS filter predicts the receive subband sample from the basis history, and the difference drives the update.
 The synthesis bank rebuilds the full-band replica from the 16 predictions, and the top subtracts it from the receive stream after the alignment buffer has delayed that stream by the replica's latency.
