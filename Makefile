@@ -43,6 +43,8 @@ early-pimc_top: synth-pimc_top
 # what CI runs
 test: model-test bench early check-floorplan
 
+check-floorplan-pimc_slice: ci-place
+
 views: $(addprefix views-,pimc_slice pimc_fbank)
 
 # every level from its sources to sign-off
