@@ -95,7 +95,9 @@
   "fakeram7_256x32",
   "fakeregfile_128x64",
   "fakeregfile_32x46",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "pimc_fbank",
+  "pimc_slice"
  ],
  "platform": "asap7",
  "flow": {

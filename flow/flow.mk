@@ -12,7 +12,9 @@ FLOW_BUILD ?= build
 # scan twin and the negative-edge flops are left to DFFLQN for the same reason.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile has steps whose outputs are other steps' inputs without a
+# rule (2_1_floorplan.sdc), so it runs serially even under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" RTL_FILES="$(call rtl_files,$(1))" FLOW_BUILD=$(FLOW_BUILD)
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
