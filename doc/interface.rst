@@ -236,7 +236,7 @@ The core side answers with ``PSLVERR`` set, read data 0 and no effect:
 * a request that the core side meets while it is in reset, or finds open when it leaves reset.
 
 ``PSLVERR`` is therefore never given for an access that took effect.
-A register write takes effect 2 to 5 core cycles after the ``apb_pclk`` edge that samples ``PENABLE`` high (``APB_EFFECT`` in the specification).
+A register write takes effect 3 to 5 core cycles after the ``apb_pclk`` edge that samples ``PENABLE`` high (``APB_EFFECT`` in the specification).
 
 Outcomes where requests meet
 ----------------------------

@@ -60,7 +60,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 ## Use
 
 ```
-make test              # what CI runs: model tests, lock, design, bench and mutants at every level,
+make -j4 test          # what CI runs: model tests, lock, design, bench and mutants at every level,
                        # the slice through placement, early sign-off and the floorplan checks
 make model-test        # reference model tests (the runs of many thousands of updates are in make model-long, outside CI)
 make cases             # regenerates tests/cases and fails if they differ from the committed ones
