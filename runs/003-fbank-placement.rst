@@ -14,4 +14,4 @@ Unlike the slice, the filter bank used its reset port directly, without a regist
 Register-to-register paths had +3.0 ps, and ``scan_out[7]`` had −4.4 ps.
 
 The reset was registered at the edge in commit ``022f353``, with the same results in all eleven testbench runs.
-The placement was repeated on the final RTL in run 007.
+The placement was repeated on the current RTL in run 006.
