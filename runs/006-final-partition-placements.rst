@@ -42,3 +42,4 @@ The filter bank's worst path is now an output port (``sub1_valid``, +4.4 ps agai
 
 The count is 0.6% over the ceiling.
 Mapping full adders to FAx1 cells (``ADDER_MAP_FILE``) gave 72,257 cells with 6,168 buffers, 66,087 without, which does not clear it either.
+ABC's area script (``ABC_AREA`` = 1) gave 82,912 cells, further from the ceiling, so the flow keeps its speed script and the miss stays listed in ``signoff/pending``.

@@ -24,7 +24,7 @@ Each figure names the run that made it; the run records in `runs/` name the comm
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
 | update of a subband | at most 96 cycles | 91 cycles (`FIGURE update_cycles`) | `test=workload` |
 | refresh of every subband | at most 384 cycles | 384 cycles (`FIGURE refresh_cycles`) | `test=workload` |
-| function | bit-exact with the reference model | 11 of 11 runs pass at every level; mutants pass at every level; coverage passes at the top | `make bench`, runs 001 to 004 |
+| function | bit-exact with the reference model | 11 of 11 runs pass at every level; mutants pass at every level; coverage passes at the top | `make bench` in CI |
 | cells, slice | at most 66,000 without buffers and ties (1.5 × 44,000) | 66,395 (**miss**, 0.6% over) | run 006, `signoff run --only size` |
 | cells, filter bank | at most 60,000 without buffers and ties | 58,623 | run 006, `signoff run --only size` |
 | cells, top's own | at most 30,000 without buffers and ties | 20,446 | run 007, `signoff run --only size` |
