@@ -71,7 +71,7 @@ Floorplan
 
 The floorplan follows the data flow from west to east: the input strip, slices 0 and 1 stacked in orientation R0, the filter bank, slices 2 and 3 stacked in MY so that their pins face west, and the east strip with the PLL keep-out of 40 × 40 µm at the northeast corner and the alignment macro below it.
 The APB bridge and the register file sit south of the filter bank beside the APB pins.
-Channels between partitions are 10.37 µm, against a limit of 12 µm.
+Channels between partitions are 10.04 µm between stacked slices and 10.37 µm beside the filter bank, against a limit of 12 µm.
 The PLL area carries a placement blockage and routing blockages on M1 to M7.
 
 Outlines are derived by ``flow/floorplan.py`` from each level's synthesized area, the specification's starting utilization (54% for the slice, 52% for the filter bank) and the macro areas.
@@ -96,9 +96,13 @@ Outlines are derived by ``flow/floorplan.py`` from each level's synthesized area
      - ``runs/006-final-partition-placements.rst``
    * - ``pimc_top``
      - 22,685 of its own
-     - 482.544 × 322.38
-     - 67% with the partitions
+     - 476.064 × 318.06
+     - 68% with the partitions
      - ``runs/007-top-placement.rst``
+
+The slice's outline follows from its synthesized standard-cell area of 9,402.5 µm² (with the area that scan flops add) and its macros' 766.1 µm²: at 54% this gives a core of 125.28 × 150.66 µm, an aspect of 1.2, and a die 1.08 µm larger on each side.
+The filter bank's 9,381.7 µm² and 702.2 µm² of macros give a core of 77.328 × 251.10 µm at 52%, tall enough to face four slices.
+The top's height is that of two stacked slices and a channel, its width the two slice columns, the filter bank, two channels and the strips, with the west strip sized for the input stage and the east strip for the PLL keep-out and the alignment macro, which yields 1.497 : 1.
 
 The slice keeps its pins on the face toward the filter bank and its two P macros along the opposite face.
 The filter bank takes slices 0 and 1 and the ``smp_`` inputs on its west face, slices 2 and 3, ``fwd_`` and ``syn_`` on its east face, and the reset, status and scan pins on its south face.

@@ -24,7 +24,7 @@ The top's ``DETAIL_PLACEMENT_ARGS`` now allow a search of the whole die, and the
    check_place: pass
    check_floorplan pimc_top: PASS (0 failed)
 
-The die is 482.544 × 322.38 µm (1.497 : 1), with channels of 10.37 µm between partitions, the PLL keep-out at the northeast corner clear of cells and routing, and the alignment RAM flush east below it.
+The die is 476.064 × 318.06 µm (1.497 : 1), with channels of 10.37 µm beside the filter bank and 10.04 µm between stacked slices, a west strip of 37.7 µm and an east strip of 61.7 µm, the PLL keep-out at the northeast corner clear of cells and routing, and the alignment RAM flush east below it.
 The top's own chains are bit 40 on ``apb_clk`` (85 flops) and bits 41 to 47 on ``core_clk``.
 
 Not run here: the top's clock tree, routing, and timing with the partitions' routed views.

@@ -29,7 +29,7 @@ Each figure names the run that made it; the run records in `runs/` name the comm
 | cells, filter bank | at most 60,000 without buffers and ties | 58,623 | run 006, `signoff run --only size` |
 | cells, top's own | at most 30,000 without buffers and ties | 20,446 | run 007, `signoff run --only size` |
 | starting utilization | 54% slice, 52% filter bank | 53.9%, 51.9% | run 006 |
-| outline | 1.5 : 1, channels at most 12 µm | 482.544 × 322.38 µm (1.497 : 1), channels 10.37 µm | run 007 |
+| outline | 1.5 : 1, channels at most 12 µm | 476.064 × 318.06 µm (1.497 : 1), channels 10.04 to 10.37 µm | run 007 |
 | PLL keep-out | 40 × 40 µm, no cells, no M1 to M7 | placement blockage and routing obstructions in place, `check_floorplan` passes | run 007 |
 | pin edges | inputs west, output east, APB south | `check_floorplan` passes at every level | runs 006, 007 |
 | SLVT share | at most 32% of cells at every level | slice 19.9%, filter bank 9.9%, top 7.0% | runs 006, 007 |
