@@ -20,7 +20,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
-.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
 .PHONY: $(addprefix views-,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) ci-place
 
 # The top is balanced to its partitions' clock latency, which the routed database gives.
@@ -44,7 +44,13 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 $(addprefix cts-,$(LEVELS)): cts-%: place-%
 	$(call orfs,$*) cts
 
-$(addprefix route-,$(LEVELS)): route-%: cts-%
+# global route alone: the detailed route of a partition needs about 20 GB, so a machine
+# of 48 GB runs the partitions' global routes side by side and their detailed routes
+# one at a time.
+$(addprefix grt-,$(LEVELS)): grt-%: cts-%
+	$(call orfs,$*) grt
+
+$(addprefix route-,$(LEVELS)): route-%: grt-%
 	$(call orfs,$*) route
 
 $(addprefix final-,$(LEVELS)): final-%: route-%

@@ -36,6 +36,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# Clock-domain crossings between apb_clk and core_clk (specification, "Clocks and resets")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge toggles of the APB handshake, two flops each (u_regs.u_req_sync, u_apb.u_ack_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.sync_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, synchronous release through pimc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.sync_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, synchronous release through pimc_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "read data and error are held by the core side while ack is high; the APB side loads them only when its synchronised ack has risen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "address, data and direction are held by the APB side while req is high; the core side copies them every cycle and decodes the copy, and acts on copy and decode only once its synchronised req has been high for a cycle (decide needs req_seen and req_sync in pimc_regs); exercised by the bench's APB runs, not proved"
+
 # hardened partitions, as routed
 [[macro]]
 name = "pimc_slice"
