@@ -49,5 +49,10 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 
+# timing ECO on the routed database, ahead of filler placement; a level sets its rounds
+export PRE_FILLCELL_TCL = flow/eco.tcl
+export ECO_ROUNDS ?= 0
+export ECO_HOLD_MARGIN ?= 5
+
 # finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -56,6 +56,15 @@ $(addprefix route-,$(LEVELS)): route-%: grt-%
 $(addprefix final-,$(LEVELS)): final-%: route-%
 	$(call orfs,$*) finish
 
+# The timing ECO (flow/eco.tcl, ECO_ROUNDS in the level's configuration) runs ahead of
+# filler placement; this target runs it again from the routed database, with fill, the
+# final report and the GDS after it.
+.PHONY: $(addprefix eco-,$(LEVELS))
+$(addprefix eco-,$(LEVELS)): eco-%:
+	test -f $(call results,$*)/5_2_route.odb
+	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
+	$(call orfs,$*) finish
+
 # partition views for the top: timing one session a corner, then the layout, netlist and
 # parasitics as routed. VIEW_SOURCE = 4_cts gives timing views and abstracts from the
 # clock-tree database, so that the top can start before its partitions are routed.

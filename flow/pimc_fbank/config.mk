@@ -18,6 +18,13 @@ export PLACE_DENSITY = 0.60
 # RAM clock pins join the register tree after it is built
 export CTS_LATE_MACROS = fakeregfile_64x64
 
+# Hold repair may use the kit's delay cells: the gated branches of the filter bank's tree
+# arrive up to 100 ps after the ungated ones at the fast corner, and plain buffers took
+# 9,008 cells after the tree and stalled after global routing.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export GRT_REPAIR_ITERATIONS = 1500
+export GRT_HOLD_BUFFER_PERCENT = 5
+export ECO_ROUNDS = 1
