@@ -2,7 +2,7 @@
 # so that fill, the final report, the netlist, the parasitics and the GDS all follow from it.
 # ECO_ROUNDS = 0 (the default) leaves the routed database as it is.
 #
-# A round: extract the routed parasitics, repair hold (and setup) with the existing cells
+# A round: extract the routed parasitics, repair setup and hold with the existing cells
 # held in place, legalise only the new and resized cells, take the wires off every net
 # whose pins moved or changed, route those nets again globally and in detail, and read
 # the slack once more from new parasitics.
@@ -20,18 +20,18 @@ if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 
+define_process_corner -ext_model_index 0 X
 proc ::eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
 proc ::eco_report {label} {
-  puts "ECO $label: setup worst slack [format %.2f [sta::worst_slack_cmd max]] ps,\
-    hold worst slack [format %.2f [sta::worst_slack_cmd min]] ps,\
-    setup TNS [format %.2f [sta::total_negative_slack_cmd max]] ps,\
-    hold TNS [format %.2f [sta::total_negative_slack_cmd min]] ps"
+  puts "ECO $label: setup worst slack [format %.2f [worst_slack -max]] ps,\
+    hold worst slack [format %.2f [worst_slack -min]] ps,\
+    setup TNS [format %.2f [total_negative_slack -max]] ps,\
+    hold TNS [format %.2f [total_negative_slack -min]] ps"
 }
 
 proc ::eco_snapshot {block} {
@@ -53,8 +53,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_report "round $round, before"
 
   set before [eco_snapshot $block]
+  # The global router tracks the nets that change, and routes them when the round ends.
+  # Setup is repaired by sizing, threshold swaps and pin swaps alone: the resizer buffers
+  # and clones along the global router's routes, and those of a routed net are incomplete
+  # (RSZ-0074).
+  # Hold buffers go on the loads' side and need no such route.
   global_route -start_incremental
-  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
   # only new and resized cells move
   set locked {}

@@ -17,3 +17,6 @@ export PLACE_DENSITY = 0.62
 # clock tree
 # RAM clock pins join the register tree after it is built
 export CTS_LATE_MACROS = fakeregfile_128x64 fakeregfile_32x46
+
+# timing ECO after the detailed route: extracted setup was -15.6 ps on 16 endpoints
+export ECO_ROUNDS = 1

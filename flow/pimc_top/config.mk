@@ -27,6 +27,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 250}
 # their clock pins earlier by as much.
 export CTS_LATE_MACROS = fakeram7_256x32
 
+# routing
+# Repair at global route reroutes each repaired net incrementally, and over the top's
+# outline each reroute costs seconds: repair_design had done 11,000 of 27,111 nets after
+# 40 minutes. The top repairs after its tree on placement parasitics and after the
+# detailed route on extracted ones (flow/eco.tcl) instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export ECO_ROUNDS = 1
+
 # finishing
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.
 export PRE_FINAL_REPORT_TCL = flow/pre_final.tcl
