@@ -33,7 +33,9 @@ export CTS_LATE_MACROS = fakeram7_256x32
 # 40 minutes. The top repairs after its tree on placement parasitics and after the
 # detailed route on extracted ones (flow/eco.tcl) instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-export ECO_ROUNDS = 1
+# The routed top's misses come from nets that go round the filter bank (run 013), which
+# sizing cannot mend; the ECO waits for a placement that keeps them apart.
+export ECO_ROUNDS = 0
 
 # finishing
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.
