@@ -46,7 +46,7 @@ The status column gives the result on the design as committed with this table, f
      - serious
      - Every history and the alignment buffer count the words written since reset and read unwritten words as zero. Reset sets ``p_init`` and clears the weight valid bits.
      - ``test=reset_core`` against the model, gate simulation from random and all-ones starts, and the four-state Icarus simulation
-     - ``test=reset_core`` and the four-state simulation (``make xprop-sim``) pass; gate simulation not run yet
+     - ``test=reset_core``, the four-state simulation (``make xprop-sim``) and gate simulation of the synthesized and routed netlists from three random starts and from all ones (``signoff`` check ``gatesim``, run 014) pass at every level
    * - R6
      - A core reset overlapping an APB write let the core perform the write after its reset while the bridge completed with ``PSLVERR``.
      - serious

@@ -35,6 +35,9 @@ Each partition builds its own tree, on M5 with ``BUFx4`` to ``BUFx12`` buffers.
 The RAMs' clock pins are taken off the clock net before the tree is built and joined afterwards to the leaf net of the nearest register, so that they hang on the register tree and not on a macro tree of their own.
 At the top the tree builder reads each partition's insertion delay from its Liberty view and reaches the partition's clock pin earlier by that amount, and the alignment RAM joins the register tree in the same way.
 
+The filter bank's gated branches (ring, row and column gates of its analysis and synthesis buffers) arrive up to 100 ps after its ungated ones at the fast corner.
+Its hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (``HOLD_DELAY_CELLS``), which the platform's ``*xp*`` bar leaves out otherwise: they cut the hold buffers after the tree from 9,008 to 2,178 and let the repair after global routing finish (run 012).
+
 Clock targets
 -------------
 
@@ -81,6 +84,25 @@ Views
 It also copies the routed netlist, SPEF and GDS beside them in ``build/LEVEL/views``.
 The top is placed and timed with these views, and its GDS takes the partitions' GDS in.
 The Liberty views carry each partition's clock insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), which the top's clock tree subtracts at the partitions' clock pins.
+
+The top of run 013 was built on views from the partitions' clock-tree databases (``VIEW_SOURCE=4_cts``) and finished with their routed GDS, with the routed views held old (``make -o``) so that the top was not rebuilt on them.
+Its sign-off therefore reads routed views against a layout made with the clock-tree abstracts, which differ in their obstruction layers (``macros``), and its tree was balanced to the clock-tree latencies.
+``make signoff`` from a clean checkout builds the top on the routed views.
+
+Timing ECO
+----------
+
+``flow/eco.tcl`` runs on the routed database ahead of filler placement (``PRE_FILLCELL_TCL``), for the rounds that a level's ``ECO_ROUNDS`` asks; ``make eco-LEVEL`` runs it again from the routed database, with fill, the final report and the GDS after it.
+A round extracts the routed parasitics, repairs setup by sizing, threshold swaps and pin swaps and hold by buffers, legalises only the new and changed cells, routes the nets of those cells again, and extracts once more.
+The resizer's buffering and cloning are left out, since on a routed database they fail (``RSZ-0074``); setup misses that need buffers are for the placement to avoid.
+The router's first iteration after an ECO goes over every tile, so a round costs as much memory as the first route (about 22 to 28 GB at a partition), and on the filter bank it crashed (run 012): the stage is not yet proven through its detailed route.
+
+The top's own logic
+-------------------
+
+Only the vertical M7 crosses a partition, so a top net between the west and the east of the filter bank must go round the filter bank's south end.
+The placer draws such nets straight, and in run 013 it put the basis generator's registers on both sides: routed, those nets took 200 to 470 ps each, and the top missed setup by 940.7 ps.
+The top's registers must be kept to one side each (the basis generator and input stage west, the alignment east, the register file south); ``flow/top_regions.tcl`` is a first trial of such regions and is not yet in the flow.
 
 Floorplan
 ---------

@@ -88,3 +88,25 @@ Rebuilt from the clock tree:
    * - global route
      - 3,101 hold endpoints, stalled at −65.1 ps
      - 901 hold endpoints repaired with 1,101 cells, hold +10.0 ps; setup −5.3 ps (3 endpoints)
+   * - detailed route
+     - 4,222 violations after 3 iterations, stopped (run 009)
+     - 0 violations after 7 iterations (21,086, 2,630, 1,425, 60, 13, 13, 0), 1 h 43 min, peak 24.0 GB
+
+ECO and finish
+--------------
+
+On extracted parasitics the routed filter bank had, from the ECO stage's first report::
+
+   ECO round 1, before: setup worst slack -7.23 ps, hold worst slack 3.57 ps, setup TNS -16.02 ps, hold TNS 0.00 ps
+
+The round resized 4 cells (threshold swaps) and added 4 hold buffers (15 cells new or changed, 29 nets to route again), and its detailed route then crashed after 24 minutes and 28.7 GB::
+
+   Error: checkConnectivity break, net smp_rx[2]
+   Command terminated by signal 11
+
+``smp_rx[2]`` is an input port's net, one that a hold buffer split.
+The router's first iteration after an ECO goes over every tile of the block, not only the changed nets, so the round costs a full iteration and as much memory as the first route.
+The slice's ECO (the dry run's 14 resized cells and 3 pin swaps) was started in the same way and stopped at 12.5 GB, since both together would have exceeded the machine's memory.
+
+Both partitions were then finished without the ECO (``make eco-LEVEL ECO_ROUNDS=0``, which runs fill, the final report and the GDS from the routed database), so that the top and the sign-off runs had their views.
+The ECO stage is therefore not proven through its detailed route; its listed miss is the crash above.

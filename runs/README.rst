@@ -162,3 +162,58 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      - 22,646 (placed)
      - 3,044.6 (placed)
+   * - 011
+     - slice, filter bank, top
+     - RTL freeze
+     - project checks on the clock-tree databases
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 012
+     - slice
+     - RTL freeze
+     - GDS (finished without ECO)
+     - −15.6 (extracted)
+     - −109.2
+     - +1.7
+     - 0
+     - 0
+     - 75,372
+     - 9,769.8
+   * - 012
+     - filter bank
+     - RTL freeze
+     - GDS (ECO's detailed route crashed; finished without ECO)
+     - −0.3 (extracted)
+     - −0.3
+     - met
+     - 0
+     - 0
+     - 69,910 (standard cells)
+     -
+   * - 013
+     - top
+     - RTL freeze
+     - GDS, on the partitions' clock-tree views
+     - −940.7 (extracted)
+     - −173,867
+     - −337.9
+     - 0
+     - 0
+     - 26,026 (standard cells)
+     -
+   * - 014
+     - slice, filter bank, top
+     - RTL freeze
+     - whole sign-off runs and project checks
+     - see run 014
+     -
+     -
+     -
+     -
+     -
+     -

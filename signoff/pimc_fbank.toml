@@ -46,3 +46,11 @@ output_pct = [0, 70]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# The slices' band numbers are read only by the bench's assertion that each replica
+# arrives in band order (replica_band_order in pimc_fbank_synthesis), so synthesis keeps
+# no logic on them.
+[[allow]]
+what = "unread_input"
+names = ["rep0_band", "rep1_band", "rep2_band", "rep3_band"]
+reason = "band numbers from the slices, checked only by a simulation assertion of the replica order"

@@ -5,14 +5,15 @@ The top forms the third-order basis x·|x|² from the transmit stream and shifts
 The design is a hardened top (`pimc_top`) with four placements of the hardened RLS slice (`pimc_slice`) and one hardened filter bank (`pimc_fbank`), and 20 SRAM macros.
 The base revision targets 952.32 MHz, and a timing ECO on its routed database is to raise it to 983.04 MHz.
 
-![pimc_top after its clock tree: slices in orange, filter bank in green, alignment RAM in blue, PLL keep-out hatched](doc/images/pimc_top_cts.png)
+![pimc_top routed: slices and filter bank as abstracts with the top's M7 straps, the top's own logic in the strips, the channels and south of the filter bank](doc/images/pimc_top_routed.png)
 
-`scripts/layout_picture.py` writes the pictures in `doc/images/` from the clock-tree databases of runs 009 and 010; no level is routed yet.
+The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images of runs 012 and 013, copied unchanged; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
 
-**Status: not signed off.** The RTL is frozen (see below), and the first pass from RTL to GDS is under way.
-The slice and the filter bank are through their clock trees and global routing, and the filter bank is detailed-routed (run 009); the top is through its clock tree on the partitions' clock-tree views and stops in the router's pin access at three partition pins (run 010).
-`signoff run` passes lock, design, bench, coverage and mutants at every level.
-Every check that is not met or not yet run stands in `signoff/pending` with its figure or reason.
+**Status: not signed off.** The RTL is frozen (see below), and the first pass from RTL to GDS is complete at every level, with misses.
+Each level is routed with no router violation and has a GDS, and `signoff run` has run whole at each level in both modes at every corner (run 014).
+No level passes: the slice and the filter bank miss setup by 15.6 ps and 0.3 ps, signal and clock slew, and their 0.5% IR-drop share; the top, built on the partitions' clock-tree views, misses setup by 940.7 ps and hold by 337.9 ps, because its own logic sits on both sides of the filter bank and only the vertical M7 crosses a partition (run 013).
+The timing ECO stage (`flow/eco.tcl`) repaired the slice in a dry run, but its detailed route crashed on the filter bank, so the partitions were finished without it (run 012).
+Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
 ## RTL freeze
@@ -28,26 +29,29 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | after global route: slice +0.013 ps, filter bank +0.145 ps; top after its tree +1.2 ps on clock-tree views | runs 009, 010 |
-| hold at the fast corner | no violation | after global route: slice met, filter bank −26.4 ps (TNS −118.8 ps) on scan inputs; top met on clock-tree views | runs 009, 010 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner: slice −15.6 ps (16 endpoints), filter bank −0.3 ps (1 endpoint), top −940.7 ps (**misses**); flat across the hierarchy −940.7 ps | runs 012 to 014 |
+| hold at every corner | no violation | slice +1.7 ps, filter bank met; top −337.9 ps (**miss**); flat −245.0 ps at the fast corner | run 014 |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | not started | |
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
 | update of a subband | at most 96 cycles | 91 cycles (`FIGURE update_cycles`) | `test=workload` |
 | refresh of every subband | at most 384 cycles | 384 cycles (`FIGURE refresh_cycles`) | `test=workload` |
-| function | bit-exact with the reference model | 11 of 11 runs pass at every level; mutants pass at every level | `make bench` |
-| coverage | 90% of lines and branches | top 99.4% of lines, 98.6% of branches; passes at every level | `make bench` |
-| cells, slice | at most 66,000 without buffers and ties (1.5 × 44,000) | 66,395 (**miss**, 0.6% over) | run 006, `signoff run --only size` |
-| cells, filter bank | at most 60,000 without buffers and ties | 58,623 | run 006, `signoff run --only size` |
-| cells, top's own | at most 30,000 without buffers and ties | 20,446 | run 007, `signoff run --only size` |
-| starting utilization | 54% slice, 52% filter bank | 53.9%, 51.9% | run 009 |
-| outline | 1.5 : 1, channels at most 12 µm | 476.064 × 318.06 µm (1.497 : 1), channels 9.996 and 10.368 µm | run 010 |
-| PLL keep-out | 40 × 40 µm, no cells, no M1 to M7 | placement blockage and routing obstructions in place, `check_floorplan` passes | run 010 |
-| SLVT share | at most 32% of cells at every level | slice 19.8%, filter bank 9.9%, top 7.1% (placed) | runs 009, 010 |
-| scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation passes on both partitions | runs 009, 010, `make scan-sim-LEVEL` |
+| function | bit-exact with the reference model | 11 of 11 runs pass at every level; mutants pass at every level; the bench passes on the synthesized and routed netlists (`gatesim`) at every level | `make bench`, run 014 |
+| coverage | 90% of lines and branches | top 99.4% of lines, 98.6% of branches; slice 98.9%, 97.3%; passes at every level | `make bench`, run 014 |
+| netlist against RTL | proved | slice and filter bank pass; top: 58 registers of `u_basis.u_scale_mult` differ in the proof, cause not found (**open**) | run 014 |
+| cells, slice | at most 66,000 without buffers and ties (1.5 × 44,000) | 66,395 (**miss**, 0.6% over) | run 006, run 014 |
+| cells, filter bank | at most 60,000 without buffers and ties | 58,623 | run 006 |
+| cells, top's own | at most 30,000 without buffers and ties | 20,446 | run 007 |
+| utilization | 54% slice, 52% filter bank at the start | 53.9%, 51.9% at the floorplan; slice 56.2% routed | runs 009, 014 |
+| outline | 1.5 : 1, channels at most 12 µm | top 476.064 × 318.06 µm (1.497 : 1), channels 9.996 and 10.368 µm; slice 127.44 × 152.82 µm | runs 010, 014 |
+| PLL keep-out | 40 × 40 µm, no cells, no M1 to M7 | placement blockage and routing obstructions in place, `check-layout` passes on the routed top | run 014 |
+| SLVT share | at most 32% of cells at every level | routed: slice 18.9%, filter bank 9.2%, top 6.5% | run 014 |
+| scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 52 of 52 chains at the top | run 014, `make scan-sim` |
 | four-state reset | no control output unknown after reset | passes, 656 cycles, 200 outputs, 6 APB transfers | `make xprop-sim` |
-| clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | slice 114.7 ps skew, 359.4 ps at most; filter bank 89.4 ps, 488.1 ps; top 158.6 ps (**miss**), 988.8 ps (slow corner, estimated parasitics) | run 011 |
-| static IR drop | 0.5% per partition, 2.0% at the top | not measured yet | |
-| DRC, LVS | clean | not measured yet | |
+| clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 86.4 ps, 317.1 ps; filter bank 119.7 ps, 438.2 ps; top 362.2 ps, 1,227.7 ps (**misses**) | run 014 |
+| clock and signal slew | Liberty's and the SDC's limits | misses at every level: clock slew 73.5, 86.7 and 150.9 ps against 60 ps; signal slew up to 0.35 ns in the partitions and 1.61 ns at the top against 0.32 ns | run 014 |
+| static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20%, top 2.77% (**misses**) | run 014 |
+| DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes; top: TOPDRCLVS | run 014 |
+| power | recorded | slice 54.5 mW on the workload | run 014 |
 
 ## Layout of the repository
 
