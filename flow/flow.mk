@@ -53,6 +53,9 @@ $(addprefix grt-,$(LEVELS)): grt-%: cts-%
 $(addprefix route-,$(LEVELS)): route-%: grt-%
 	$(call orfs,$*) route
 
+# one partition's detailed route at a time, whatever make's -j
+route-pimc_fbank: | route-pimc_slice
+
 $(addprefix final-,$(LEVELS)): final-%: route-%
 	$(call orfs,$*) finish
 

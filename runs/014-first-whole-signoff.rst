@@ -58,7 +58,7 @@ Verdicts by check
      - open: port skew 181.9 ps, clock slew 150.9 ps
    * - power
      - 54.5 mW
-     - FBPOWER
+     - 50.1 mW
      - TOPPOWER
    * - ir
      - open: 2.42% VDD, 2.52% VSS (limit 0.5%)
@@ -70,6 +70,7 @@ Verdicts by check
      - levels open (partitions OPEN); record not written
 
 Slice figures (``build/signoff/pimc_slice/report.json``): die 127.44 × 152.82 µm, utilisation 56.2%, 75,372 placed cells, cell area 9,769.8 µm², wire 385,872 µm, 779,081 vias, clock latency 252 ps and skew 82 ps at the slow corner, power 54.5 mW (workload 28.8 µs, 1,567 nJ).
+Filter-bank figures: die 79.488 × 253.26 µm, utilisation 57.1%, 69,910 placed cells, cell area 10,281.6 µm², wire 449,321 µm, 710,962 vias, clock latency 354 ps and skew 113 ps, setup −0.3 ps, hold +2.5 ps, power 50.1 mW (1,441 nJ); lines 99.7%, branches 99.6%, mutants 86.7%.
 
 Excerpts::
 

@@ -53,6 +53,8 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes; top: TOPDRCLVS | run 014 |
 | power | recorded | slice 54.5 mW on the workload | run 014 |
 
+Time of a full rebuild (`make signoff`), from the stage times of runs 012 and 013 on this 15-core, 47 GB machine, not measured as one run: the slice's stages took 107 minutes in all (75 in detailed routing), the filter bank's 134 (103), the top's 84, and each partition's views 6; the partitions' detailed routes need about 22 to 24 GB each and run one after the other, so the rebuild to the top's GDS takes about 5 h 20 min, and the three sign-off runs about 30 minutes more side by side.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -81,6 +83,8 @@ make -j4 test          # what CI runs: model tests, lock, design, bench, coverag
 make model-test        # reference model tests (the runs of many thousands of updates are in make model-long, outside CI)
 make cases             # regenerates tests/cases and fails if they differ from the committed ones
 make place-pimc_slice  # one level through placement (synth-, floorplan-, place-, cts-, route-, final-)
+make grt-pimc_slice    # through global route; the partitions' detailed routes run one at a time (about 22 GB each)
+make eco-pimc_slice    # the timing ECO (ECO_ROUNDS in the level's configuration), fill and GDS again from the routed database
 make views-pimc_slice  # the partition's views for the top (VIEW_SOURCE=4_cts for views before routing)
 make signoff           # every level from its sources to GDS, signoff run on each, then the scripts below
 make scan-sim          # scan shift through every chain of every level
