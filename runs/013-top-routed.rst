@@ -55,3 +55,10 @@ Finish without ECO
 ------------------
 
 The routed top was finished with fill and the partitions' routed GDS, without the ECO (``ECO_ROUNDS=0``), with the partitions' views held (``make -o``) so that the top was not rebuilt on them, to give a GDS and a first whole sign-off run of the top.
+
+The finished top (``6_final.gds``, 243 MB with the partitions' GDS) has 26,026 standard cells, SLVT 6.5%, and its sign-off run is in run 014.
+Its excerpts::
+
+   fail setup/func/SS: -0.94068 ns (at least 0), u_basis.u_rotate_mult.product[12]$_DFF_P_/QN to u_basis.round_q[26]$_DFFE_PP_/D; 579 of 6527 endpoints miss, by 173.4 ns in all
+   fail hold/func/SS: -0.33786 ns (at least 0), u_slice1/win_rdata[6] to win_rdata_q[98]$_DFF_P_/D; 204 of 6477 endpoints miss, by 28.17 ns in all
+   fail shorts: 3 shorts: net6353 to net6844 to net6910 to net6911, net6383 to net6819 to net7571 to net7624, net7444 to net7573 to the inside of u_slice2

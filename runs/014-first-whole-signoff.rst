@@ -2,6 +2,7 @@
 ======================================================================
 
 ``signoff run signoff/LEVEL.toml -j 4`` (6 at the top) on the routed databases of runs 012 and 013: the partitions finished without their ECO round, the top routed on the partitions' clock-tree views and finished with their routed GDS.
+The top's run was stopped after 40 minutes with every check judged but ``drc``, whose deck runs the top's GDS in 308 windows at about 6 core-minutes each (about 5 hours on 6 cores); its report.json was therefore not written, and its figures here come from the run's log.
 Each run read the pending list of run 011, so every check that passed also failed its stale pending row ("nothing fails under the pending row"); those rows are gone, and the list now holds only what failed on its own items.
 
 Verdicts by check
@@ -39,7 +40,7 @@ Verdicts by check
    * - drc, lvs
      - pass (0 violations; LVS traces metal and vias, no devices)
      - pass
-     - TOPDRC
+     - drc not finished (36 of 308 windows, 22,360 markers, mostly via enclosures V5.M6.AUX.2, V4.M5.AUX.2, V7.M8.AUX.2, V2.M3.AUX.2); lvs open: 3 shorts, one into ``u_slice2``
    * - corners, parasitics, sdc, constrained, exceptions
      - pass
      - pass
@@ -59,7 +60,7 @@ Verdicts by check
    * - power
      - 54.5 mW
      - 50.1 mW
-     - TOPPOWER
+     - power's own items pass; its figure was not written, since the run was stopped before its report
    * - ir
      - open: 2.42% VDD, 2.52% VSS (limit 0.5%)
      - open: 1.16% VDD, 1.20% VSS (limit 0.5%)

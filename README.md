@@ -10,8 +10,8 @@ The base revision targets 952.32 MHz, and a timing ECO on its routed database is
 The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images of runs 012 and 013, copied unchanged; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL is frozen (see below), and the first pass from RTL to GDS is complete at every level, with misses.
-Each level is routed with no router violation and has a GDS, and `signoff run` has run whole at each level in both modes at every corner (run 014).
-No level passes: the slice and the filter bank miss setup by 15.6 ps and 0.3 ps, signal and clock slew, and their 0.5% IR-drop share; the top, built on the partitions' clock-tree views, misses setup by 940.7 ps and hold by 337.9 ps, because its own logic sits on both sides of the filter bank and only the vertical M7 crosses a partition (run 013).
+Each level is routed with no router violation and has a GDS; `signoff run` has run whole at the slice and the filter bank, and at the top every check but `drc`, whose 308 windows take about 5 hours (run 014).
+No level passes: the slice and the filter bank miss setup by 15.6 ps and 0.3 ps, signal and clock slew, and their 0.5% IR-drop share; the top, built on the partitions' clock-tree views, misses setup by 940.7 ps and hold by 337.9 ps, because its own logic sits on both sides of the filter bank and only the vertical M7 crosses a partition (run 013), and its layout shows DRC markers and 3 LVS shorts that the partitions' own runs do not.
 The timing ECO stage (`flow/eco.tcl`) repaired the slice in a dry run, but its detailed route crashed on the filter bank, so the partitions were finished without it (run 012).
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
@@ -50,8 +50,8 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 86.4 ps, 317.1 ps; filter bank 119.7 ps, 438.2 ps; top 362.2 ps, 1,227.7 ps (**misses**) | run 014 |
 | clock and signal slew | Liberty's and the SDC's limits | misses at every level: clock slew 73.5, 86.7 and 150.9 ps against 60 ps; signal slew up to 0.35 ns in the partitions and 1.61 ns at the top against 0.32 ns | run 014 |
 | static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20%, top 2.77% (**misses**) | run 014 |
-| DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes; top: TOPDRCLVS | run 014 |
-| power | recorded | slice 54.5 mW on the workload | run 014 |
+| DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes; top: DRC not finished (36 of 308 windows, 22,360 markers, mostly via enclosures), LVS finds 3 shorts (**open**) | run 014 |
+| power | recorded | slice 54.5 mW, filter bank 50.1 mW on the workload | run 014 |
 
 Time of a full rebuild (`make signoff`), from the stage times of runs 012 and 013 on this 15-core, 47 GB machine, not measured as one run: the slice's stages took 107 minutes in all (75 in detailed routing), the filter bank's 134 (103), the top's 84, and each partition's views 6; the partitions' detailed routes need about 22 to 24 GB each and run one after the other, so the rebuild to the top's GDS takes about 5 h 20 min, and the three sign-off runs about 30 minutes more side by side.
 
