@@ -67,7 +67,7 @@ Verdicts by check
      - open: 2.77% VDD (limit 2.0%)
    * - levels, record
      - record: written by a second run with ``--record``
-     - record: RECFB
+     - record: written by a second run with ``--record``
      - levels open (partitions OPEN); record not written
 
 Slice figures (``build/signoff/pimc_slice/report.json``): die 127.44 × 152.82 µm, utilisation 56.2%, 75,372 placed cells, cell area 9,769.8 µm², wire 385,872 µm, 779,081 vias, clock latency 252 ps and skew 82 ps at the slow corner, power 54.5 mW (workload 28.8 µs, 1,567 nJ).
@@ -115,3 +115,14 @@ Project checks
      - in the top's run
      - in the top's run
      - fails: setup −940.7 ps (TNS −193,189 ps) at the slow corner, hold −245.0 ps (TNS −46,360 ps) at the fast corner; crossings from the filter bank to the partitions meet setup by 361 ps or more, and hold fails on three boundaries (top to slice 0 on scan_in −68.8 ps, filter bank to slice 0 −112.5 ps, slice 1 to top −245.0 ps)
+
+Second runs with ``--record``
+-----------------------------
+
+After the pending list was rewritten, the partitions ran whole once more with ``--record``, which wrote ``runs/signoff.csv``::
+
+   SIGNOFF OPEN pimc_slice (not signed off): 23 passed; open: size, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL pimc_fbank (not signed off): 22 passed; failed: power; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The filter bank's ``power`` error ("the bench does not build: no output") came from this session: its bench compile, whose command line names ``pimc_top``, was killed with the top's stopped sign-off processes.
+``power`` and ``ir`` were then run alone on the filter bank (``--only power,ir``): POWERRERUN.

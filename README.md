@@ -13,7 +13,7 @@ The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own fin
 Each level is routed with no router violation and has a GDS; `signoff run` has run whole at the slice and the filter bank, and at the top every check but `drc`, whose 308 windows take about 5 hours (run 014).
 No level passes: the slice and the filter bank miss setup by 15.6 ps and 0.3 ps, signal and clock slew, and their 0.5% IR-drop share; the top, built on the partitions' clock-tree views, misses setup by 940.7 ps and hold by 337.9 ps, because its own logic sits on both sides of the filter bank and only the vertical M7 crosses a partition (run 013), and its layout shows DRC markers and 3 LVS shorts that the partitions' own runs do not.
 The timing ECO stage (`flow/eco.tcl`) repaired the slice in a dry run, but its detailed route crashed on the filter bank, so the partitions were finished without it (run 012).
-Every check that is not met stands in `signoff/pending` with its figure or reason.
+Every check that is not met stands in `signoff/pending` with its figure or reason; the slice's second whole run ends `SIGNOFF OPEN`, with everything that fails on that list (run 014).
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
 ## RTL freeze
