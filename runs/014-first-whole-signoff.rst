@@ -125,4 +125,4 @@ After the pending list was rewritten, the partitions ran whole once more with ``
    SIGNOFF FAIL pimc_fbank (not signed off): 22 passed; failed: power; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 The filter bank's ``power`` error ("the bench does not build: no output") came from this session: its bench compile, whose command line names ``pimc_top``, was killed with the top's stopped sign-off processes.
-``power`` and ``ir`` were then run alone on the filter bank (``--only power,ir``): POWERRERUN.
+``power`` and ``ir`` were then run alone on the filter bank (``--only power,ir``): power passes (3 of 3 items), and ir is open at 1.16% and 1.20% as before.

@@ -4,6 +4,7 @@ Runs
 Each row is a run that decided something; its record gives the tool's lines, the cause and the fix.
 Slack is at the slow corner with 5% OCV and 30 ps uncertainty, with ideal clocks before the clock tree.
 Hold, overflow and DRC columns stay empty until a run reaches clock tree, global route and detailed route.
+``signoff.csv`` is generated: ``signoff run signoff/LEVEL.toml --record`` writes it, and the sign-off check ``record`` compares each later run with it (rows for the slice and the filter bank from run 014).
 
 .. list-table::
    :header-rows: 1
