@@ -10,6 +10,12 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 }
 set_load 4 [all_outputs]
 
+# The flow alone aims clock slew below sign-off's 60 ps, which the clock tree missed by up
+# to 27 ps at the typical corner (run 014); sign-off reads this file without it.
+if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_max_transition -clock_path 50 [all_clocks]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -46,6 +46,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Repair aims below sign-off's limits (0.32 ns, 92 fF), since extracted wires load more
+# than the estimates: up to 0.349 ns and 19 to 36 slew misses a partition came out of a
+# repair aimed at the limit itself (run 014).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 

@@ -297,6 +297,18 @@ def top(work, settings, grid):
             f"place_macros pimc_slice {{{fmt(slices)}}}",
             f"place_macros pimc_fbank {{{fmt(banks)}}}", "")
 
+    # The top routes up to M7, which runs north to south, and the partitions take M1 to
+    # M6, so nothing crosses the filter bank from west to east: a net between the
+    # channels on either side of it goes round its south end. The top's logic is kept out
+    # of the east channel beside it, so that the basis generator stays west with its
+    # inputs and the alignment east with its outputs (run 013: nets round the south end
+    # cost up to 475 ps each). Routing and the partitions' pins there stay free.
+    if settings.get("east_channel_blocked", False):
+        (bx, by, _), = banks
+        east_box = (bx + bank_w, by, slices[2][0], die[1] - margin)
+        tcl.add("# no top cells in the channel east of the filter bank",
+                f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in east_box)}}}", "")
+
     # PLL keep-out in the northeast corner, no cells and no routing on M1 to M7
     pll_box = (die[0] - margin - pll, die[1] - margin - pll, die[0] - margin, die[1] - margin)
     tcl.add("# PLL keep-out",

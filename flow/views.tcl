@@ -21,4 +21,22 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# The abstract covers each layer that holds a shape with the bounding box of all shapes.
+# Before the detailed route some routing layers hold none, and the top then routed over
+# the block on them (LVS shorts into a slice and via enclosure markers, run 014); and the
+# bounding box follows the shapes, so that the clock-tree abstract and the routed one
+# differed on all 12 obstruction layers (run 014). Small marks at two corners of the die on every routing layer up
+# to the block's top one make each view block those layers over the whole die, before
+# and after routing alike. They live in this session only.
+set block [ord::get_db_block]
+set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set die [$block getDieArea]
+set marked {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$die xMin] + 10}] [expr {[$die yMin] + 10}]
+  odb::dbObstruction_create $block $layer [expr {[$die xMax] - 10}] [expr {[$die yMax] - 10}] [$die xMax] [$die yMax]
+  lappend marked [$layer getName]
+}
+puts "views: layers blocked over the die: $marked"
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

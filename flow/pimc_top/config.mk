@@ -33,9 +33,11 @@ export CTS_LATE_MACROS = fakeram7_256x32
 # 40 minutes. The top repairs after its tree on placement parasitics and after the
 # detailed route on extracted ones (flow/eco.tcl) instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The routed top's misses come from nets that go round the filter bank (run 013), which
-# sizing cannot mend; the ECO waits for a placement that keeps them apart.
-export ECO_ROUNDS = 0
+# The routed top's misses came from nets that went round the filter bank (run 013); with
+# the east channel kept free of its cells, one round repairs what is left, and it also
+# repairs hold against the routed partitions' views, whose clock latency differs from the
+# clock-tree views that the top is placed and routed on.
+export ECO_ROUNDS = 1
 
 # finishing
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.
