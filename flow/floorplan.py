@@ -104,6 +104,8 @@ def pin_groups(tcl, settings, die, margin):
         low, high = margin + 1.0, span - margin - 1.0
         if face == "east" and "pll_size" in settings:
             high = min(high, height - settings["pll_size"] - settings["channel"])
+        if face in settings.get("pin_span", {}):
+            low, high = settings["pin_span"][face]
         tcl.add(f"place_face {face} {layer} {low:.3f} {high:.3f} {settings['pin_pitch']} {{{' '.join(prefixes)}}}")
     tcl.blank()
 
@@ -171,6 +173,32 @@ proc place_macros {master places} {
     lassign $place x y orient
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  }
+}
+
+# Take a box out of every row that crosses it, keeping both ends, so that no end cap, tap
+# or filler lands inside.
+proc split_rows_at {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [$row getSiteCount]
+    set left [expr {($x0 - $x) / $spacing}]
+    set skip [expr {($x1 - $x + $spacing - 1) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left $spacing
+    }
+    if {$skip < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$x + $skip * $spacing}] $y $orient HORIZONTAL \
+        [expr {$sites - $skip}] $spacing
+    }
   }
 }
 
@@ -299,15 +327,22 @@ def top(work, settings, grid):
 
     # The top routes up to M7, which runs north to south, and the partitions take M1 to
     # M6, so nothing crosses the filter bank from west to east: a net between the
-    # channels on either side of it goes round its south end. The top's logic is kept out
-    # of the east channel beside it, so that the basis generator stays west with its
-    # inputs and the alignment east with its outputs (run 013: nets round the south end
-    # cost up to 475 ps each). Routing and the partitions' pins there stay free.
-    if settings.get("east_channel_blocked", False):
-        (bx, by, _), = banks
-        east_box = (bx + bank_w, by, slices[2][0], die[1] - margin)
-        tcl.add("# no top cells in the channel east of the filter bank",
-                f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in east_box)}}}", "")
+    # channels on either side of it goes round its south end (run 013: up to 475 ps a
+    # net). Blocked channels carry the top's nets and take none of its cells.
+    (bx, by, _), = banks
+    (xw, yn, _), (_, ys, _), (xe, _, _), _ = slices
+    top_edge = die[1] - margin
+    channels = {
+        "west": ("west of the filter bank", (xw + slice_w, by, bx, top_edge)),
+        "east": ("east of the filter bank", (bx + bank_w, by, xe, top_edge)),
+        "slices01": ("between slices 0 and 1", (xw, ys + slice_h, xw + slice_w, yn)),
+        "slices23": ("between slices 2 and 3", (xe, ys + slice_h, xe + slice_w, yn)),
+    }
+    for key in settings.get("blocked_channels", []):
+        name, box = channels[key]
+        tcl.add(f"# no top cells in the channel {name}",
+                f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in box)}}}",
+                "split_rows_at " + " ".join(f"[ord::microns_to_dbu {v:.3f}]" for v in box), "")
 
     # PLL keep-out in the northeast corner, no cells and no routing on M1 to M7
     pll_box = (die[0] - margin - pll, die[1] - margin - pll, die[0] - margin, die[1] - margin)

@@ -27,4 +27,6 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export GRT_REPAIR_ITERATIONS = 1500
 export GRT_HOLD_BUFFER_PERCENT = 5
-export ECO_ROUNDS = 1
+# The ECO round's detailed route crashed on this block (run 012), so it is finished
+# without one; make eco-pimc_fbank ECO_ROUNDS=1 runs it by hand.
+export ECO_ROUNDS = 0

@@ -16,7 +16,9 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = flow/pdn_top.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# The top's logic sits in the strips and south of the filter bank, in clusters by
+# function; a denser target keeps each cluster's wires short (run 015).
+export PLACE_DENSITY = 0.65
 # Repair buffers on the top's long scan and port nets can land over a hardened slice, up
 # to about 60 um from the nearest row; the default search of 500 sites and 100 rows
 # (27 um) left one such buffer unplaced (DPL-0036). The limits here are in um.
