@@ -343,6 +343,12 @@ def top(work, settings, grid):
         tcl.add(f"# no top cells in the channel {name}",
                 f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in box)}}}",
                 "split_rows_at " + " ".join(f"[ord::microns_to_dbu {v:.3f}]" for v in box), "")
+    # A soft blockage keeps global placement out and leaves the rows to the legalizer, so
+    # that buffers on nets to the partition pins there stay beside their pins.
+    for key in settings.get("soft_blocked_channels", []):
+        name, box = channels[key]
+        tcl.add(f"# no top logic placed in the channel {name}",
+                f"create_blockage -soft -region {{{' '.join(f'{v:.3f}' for v in box)}}}", "")
 
     # PLL keep-out in the northeast corner, no cells and no routing on M1 to M7
     pll_box = (die[0] - margin - pll, die[1] - margin - pll, die[0] - margin, die[1] - margin)
@@ -425,6 +431,8 @@ def main():
     core = (margin, margin, die[0] - margin, die[1] - margin)
     make = (f"export DIE_AREA = 0 0 {die[0]:.3f} {die[1]:.3f}\n"
             f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in core)}\n")
+    if "scan_order" in CONFIG[level]:
+        make += f"export SCAN_ORDER = {CONFIG[level]['scan_order']}\n"
     write_if_changed(work / "floorplan.mk", make)
     write_if_changed(work / "floorplan.tcl", tcl.text())
     for key, value in summary.items():

@@ -139,9 +139,13 @@ set tail_exclude [expr {[info exists ::env(SCAN_TAIL_EXCLUDE)] ? $::env(SCAN_TAI
 set chain_ports $chains
 set stitched 0
 foreach clock $clocks {
+  # At the top only M7 crosses a partition, and it runs north to south, so the chains
+  # go up and down in columns there and step sideways only between neighbours.
+  set columns [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "columns"}]
   set ordered {}
   foreach inst [dict get $groups $clock] {
     lassign [center $inst] x y
+    if {$columns} { lassign [list $y $x] x y }
     set row [expr {$y / $strip}]
     set key [expr {$row % 2 ? -$x : $x}]
     lappend ordered [list $row $key $inst]

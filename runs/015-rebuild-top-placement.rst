@@ -41,7 +41,47 @@ Each was read from its picture (``scripts/layout_picture.py``) and from the wors
    * - east of the filter bank, pins gathered
      - 698 cells off the rows, placed in 3 minutes; setup −113.0 ps after the placement's repair, on a path of ``u_basis.u_rotate_mult`` whose cells stood at x = 184 µm (west of the filter bank) and x = 276 to 387 µm (the channel between slices 2 and 3), so that the straight line of the estimate crossed the filter bank again
    * - east of the filter bank and between slices 2 and 3, pins gathered
-     - 805 cells off the rows; setup +0.2 ps after the placement's repair; kept
+     - 805 cells off the rows; setup +0.2 ps after the placement's repair; routed as variant A below
+   * - all four, soft (global placement only), scan chains ordered west of the east column first
+     - the west strip's logic spread over the strip's whole height, 2,131 cells off the rows, setup −1,466 ps after the placement's repair; stopped
+   * - east of the filter bank and between slices 2 and 3, soft; APB and scan pins under the gap south of the filter bank; scan chains in columns
+     - setup +0.01 ps after the placement's repair; routed as variant C below
 
 In the kept placement the top's logic stands in four groups: the input stage and basis generator round the mouth of the channel between slices 0 and 1 and along the channel west of the filter bank, the register file south of the filter bank, and the alignment logic in the east strip below the alignment macro.
 Nothing of the top stands east of the filter bank except in the east strip, which is reached from the rest only round the filter bank's south end, as the estimate draws it.
+
+Variants A and C at global route
+--------------------------------
+
+Both were routed globally with no overflow and read at the slow corner on global-route parasitics with propagated clocks (the flow's own constraints, scan enable free).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A: hard blockages
+     - C: soft blockages, pins and chains
+   * - setup WNS, TNS
+     - −931.3 ps, −120,277 ps
+     - −521.1 ps, −32,958 ps
+   * - worst functional setup path
+     - −751.4 ps, ``u_regs.u_req_sync.sync_out`` to ``u_regs.ack_rdata[16]``
+     - −521.1 ps, ``u_regs.window_slice[0]`` to ``u_regs.stage_q[16]``
+   * - hold WNS
+     - −214.3 ps
+     - −68.4 ps
+   * - slew and load violators
+     - 450
+     - 160
+   * - wire usage
+     - 7.44%
+     - 5.74%
+
+In A, three faults remained, each read from the worst paths' cell locations:
+
+- the legalizer moved repair buffers out of the hard-blocked east channel to the nearest free rows, which for the filter bank's ``syn_data`` outputs were in the west channel (x = 184 µm), so that those nets went round the filter bank twice (−608 ps);
+- the APB pins spread along the whole south face pulled part of the register file under slice 3 into the east strip, and only the channel between slices 2 and 3 joins the east strip to the rest (−751 ps);
+- the scan chains ran in rows across the whole core, so each row's chain crossed between the west and the east of the filter bank (−931 ps on a shift path, slews up to 2.7 ns).
+
+C answers each: soft blockages, the south pins between x = 180 and 272 µm (``pin_span.south``), and chains that run north and south in columns of 4.32 µm (``SCAN_ORDER = columns``), so that they cross a partition only on M7.
+A's detailed route was stopped and C was routed.
