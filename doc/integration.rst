@@ -85,9 +85,8 @@ It also copies the routed netlist, SPEF and GDS beside them in ``build/LEVEL/vie
 The top is placed and timed with these views, and its GDS takes the partitions' GDS in.
 The Liberty views carry each partition's clock insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), which the top's clock tree subtracts at the partitions' clock pins.
 
-The top of run 013 was built on views from the partitions' clock-tree databases (``VIEW_SOURCE=4_cts``) and finished with their routed GDS, with the routed views held old (``make -o``) so that the top was not rebuilt on them.
-Its sign-off therefore reads routed views against a layout made with the clock-tree abstracts, which differ in their obstruction layers (``macros``), and its tree was balanced to the clock-tree latencies.
-``make signoff`` from a clean checkout builds the top on the routed views.
+Each abstract blocks M1 to M6 over the partition's whole die, whether it is written from the clock-tree database or from the routed one (``flow/views.tcl`` marks those layers at two corners of the die for the session that writes it), so that the two abstracts are the same and the top never routes over a partition below M7.
+The top can therefore be placed and routed on the clock-tree views (``VIEW_SOURCE=4_cts``) while its partitions are in detailed routing; its timing ECO and sign-off then read the routed views, whose clock latency differs.
 
 Timing ECO
 ----------
@@ -95,14 +94,20 @@ Timing ECO
 ``flow/eco.tcl`` runs on the routed database ahead of filler placement (``PRE_FILLCELL_TCL``), for the rounds that a level's ``ECO_ROUNDS`` asks; ``make eco-LEVEL`` runs it again from the routed database, with fill, the final report and the GDS after it.
 A round extracts the routed parasitics, repairs setup by sizing, threshold swaps and pin swaps and hold by buffers, legalises only the new and changed cells, routes the nets of those cells again, and extracts once more.
 The resizer's buffering and cloning are left out, since on a routed database they fail (``RSZ-0074``); setup misses that need buffers are for the placement to avoid.
-The router's first iteration after an ECO goes over every tile, so a round costs as much memory as the first route (about 22 to 28 GB at a partition), and on the filter bank it crashed (run 012): the stage is not yet proven through its detailed route.
+The router's first iteration after an ECO goes over every tile, so a round costs as much memory as the first route (about 22 to 28 GB at a partition), and on the filter bank it crashed (run 012), so the filter bank is finished without a round.
 
 The top's own logic
 -------------------
 
-Only the vertical M7 crosses a partition, so a top net between the west and the east of the filter bank must go round the filter bank's south end.
-The placer draws such nets straight, and in run 013 it put the basis generator's registers on both sides: routed, those nets took 200 to 470 ps each, and the top missed setup by 940.7 ps.
-The top's registers must be kept to one side each (the basis generator and input stage west, the alignment east, the register file south); ``flow/top_regions.tcl`` is a first trial of such regions and is not yet in the flow.
+Only the vertical M7 crosses a partition, so a top net between the west and the east of the filter bank must go round the filter bank's south end, and the east strip is joined to the rest only by the channel between slices 2 and 3.
+The placer draws nets straight, so the top's logic is kept where a straight estimate is also the routed length:
+
+- soft placement blockages over the channel east of the filter bank and the channel between slices 2 and 3 keep the top's logic out of them in global placement and leave their rows to the legalizer for buffers beside the partition pins;
+- the stream pins are gathered round the mouth of the channel between slices 0 and 1 on the west face and below the alignment macro on the east face, and the APB and scan pins under the gap south of the filter bank (``pin_span`` in ``flow/floorplan.toml``);
+- the top's scan chains run north and south in columns of 4.32 µm (``SCAN_ORDER = columns``), so that they cross a partition only on M7.
+
+The input stage and basis generator then stand round the mouth of the channel between slices 0 and 1 and along the channel west of the filter bank, the register file south of the filter bank, and the alignment logic in the east strip (run 015).
+Hard blockages sent repair buffers across the filter bank, and blocking every channel spread the west strip's logic along the whole strip.
 
 Floorplan
 ---------

@@ -23,6 +23,48 @@ Changes ahead of the run
    * - one ECO round at the top
      - setup and hold of the routed top, repaired against the routed partitions' views
 
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice
+     - filter bank
+   * - clock tree and repair
+     - 3,335 hold buffers, 6 min 36 s
+     - 2,671 hold buffers, 6 min 17 s
+   * - global route and repair
+     - setup +0.006 ps, 75 hold buffers, 18 min 3 s
+     - setup +0.53 ps, 384 hold buffers
+   * - detailed route
+     - 0 violations after 7 iterations (20,853, 3,031, 1,985, 50, 8, 8, 0), 2 h 21 min, peak 23.8 GB
+     - 21,086 → 2,156 after two iterations (in progress when this record was written)
+
+The slice's detailed route took nearly twice as long as in run 012 (75 minutes), because it shared the machine with the filter bank's global route, the top's placements and a CI trial.
+The slice was finished without its ECO round, so that the round's detailed route (about 25 GB) would not overlap the filter bank's (24 GB); ``make eco-pimc_slice`` runs it afterwards.
+
+The finished slice read in OpenSTA with its extracted parasitics at both corners and the flow's constraints::
+
+   worst slack max -15.03
+   worst slack min 0.94
+   tns max -77.67
+
+with no slew or load violator (run 014 had 19 slew violators on the same endpoints), so the repair margins answered the slice's slew misses, and setup is where run 012 left it.
+
+The sign-off command's timing groups on the rebuilt slice (``signoff run signoff/pimc_slice.toml --only corners,parasitics,slack,clocks,electrical``; the whole run was stopped after 18 minutes, when the machine's memory ran short beside two detailed routes)::
+
+   OPEN  slack        35 of 36 items passed, 1189 s
+           fail setup/func/SS: -0.015033 ns (at least 0), u_update.entry_ahead[0][2]$_SDFF_PN0_/QN to u_update.b_difference[0][24]$_DFFE_PP_/D; 15 of 13267 endpoints miss
+   OPEN  clocks       8 of 10 items passed, 1963 s
+           fail slew/func/TT: 73.151 ps (at most 60), u_update.u_recip.r_sum_q[15]$_DFF_P_/CLK; 35 of 6509 pins over
+   FAIL  electrical   13 of 14 items passed, 1182 s
+           fail pending/*: nothing fails under the pending row pimc_slice:electrical: remove the row
+
+The signal slew and load misses are gone, and the row was taken off the pending list.
+The clock slew is as in run 014: the flow-only limit of 50 ps on clock paths did not reach the tree builder, which sizes its leaf buffers by its own rules.
+
 Top placement
 -------------
 

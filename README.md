@@ -10,10 +10,11 @@ The base revision targets 952.32 MHz, and a timing ECO on its routed database is
 The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images of runs 012 and 013, copied unchanged; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL is frozen (see below), and the first pass from RTL to GDS is complete at every level, with misses.
-Each level is routed with no router violation and has a GDS; `signoff run` has run whole at the slice and the filter bank, and at the top every check but `drc`, whose 308 windows take about 5 hours (run 014).
-No level passes: the slice and the filter bank miss setup by 15.6 ps and 0.3 ps, signal and clock slew, and their 0.5% IR-drop share; the top, built on the partitions' clock-tree views, misses setup by 940.7 ps and hold by 337.9 ps, because its own logic sits on both sides of the filter bank and only the vertical M7 crosses a partition (run 013), and its layout shows DRC markers and 3 LVS shorts that the partitions' own runs do not.
-The timing ECO stage (`flow/eco.tcl`) repaired the slice in a dry run, but its detailed route crashed on the filter bank, so the partitions were finished without it (run 012).
-Every check that is not met stands in `signoff/pending` with its figure or reason; the slice's second whole run ends `SIGNOFF OPEN`, with everything that fails on that list (run 014).
+Every level was built again from a clean checkout in run 015, with repair margins below the slew and load limits, partition abstracts that block M1 to M6 over the whole die, and a top placement that keeps the top's logic off the far side of the filter bank.
+The rebuilt slice is routed with no router violation and misses setup by 15.0 ps on extracted parasitics, with no slew or load violator; its timing ECO round and the filter bank's and the top's detailed routes were still running when this revision landed.
+At global route the new top placement misses setup by 521 ps and hold by 68 ps, against 931 ps and 214 ps for the previous placement rebuilt the same way (run 015); the worst paths now lie inside the register file.
+The sign-off figures in the table below are those of run 014 unless a row names run 015; `signoff run` has not yet run whole on the rebuilt levels.
+Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
 ## RTL freeze
@@ -29,7 +30,7 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner: slice −15.6 ps (16 endpoints), filter bank −0.3 ps (1 endpoint), top −940.7 ps (**misses**); flat across the hierarchy −940.7 ps | runs 012 to 014 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner: slice −15.0 ps (run 015; −15.6 ps in run 012), filter bank −0.3 ps (1 endpoint), top −940.7 ps (**misses**); flat across the hierarchy −940.7 ps; the rebuilt top at global route −521.1 ps (run 015) | runs 012 to 015 |
 | hold at every corner | no violation | slice +1.7 ps, filter bank met; top −337.9 ps (**miss**); flat −245.0 ps at the fast corner | run 014 |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | not started | |
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
@@ -54,6 +55,7 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | power | recorded | slice 54.5 mW, filter bank 50.1 mW on the workload | run 014 |
 
 Time of a full rebuild (`make signoff`), from the stage times of runs 012 and 013 on this 15-core, 47 GB machine, not measured as one run: the slice's stages took 107 minutes in all (75 in detailed routing), the filter bank's 134 (103), the top's 84, and each partition's views 6; the partitions' detailed routes need about 22 to 24 GB each and run one after the other, so the rebuild to the top's GDS takes about 5 h 20 min, and the three sign-off runs about 30 minutes more side by side.
+In run 015, on a machine shared with the filter bank's global route, the top's placements and a CI trial, the slice's detailed route took 2 h 21 min.
 
 ## Layout of the repository
 
