@@ -218,3 +218,36 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      -
      -
+   * - 015
+     - slice
+     - RTL freeze
+     - GDS (rebuilt; ECO round run afterwards)
+     - −15.0 (extracted)
+     - −77.7
+     - +0.9
+     - 0
+     - 0
+     -
+     -
+   * - 015
+     - top, variant A (hard blockages)
+     - RTL freeze
+     - global route; detailed route stopped
+     - −931.3 (global route)
+     - −120,277
+     - −214.3
+     - 0
+     -
+     -
+     -
+   * - 015
+     - top, variant C (soft blockages, pins and chains)
+     - RTL freeze
+     - global route, then detailed route
+     - −521.1 (global route)
+     - −32,958
+     - −68.4
+     - 0
+     -
+     -
+     -
