@@ -40,7 +40,7 @@ Partitions
      - setup +0.53 ps, 384 hold buffers
    * - detailed route
      - 0 violations after 7 iterations (20,853, 3,031, 1,985, 50, 8, 8, 0), 2 h 21 min, peak 23.8 GB
-     - 21,086 → 2,156 after two iterations (in progress when this record was written)
+     - 0 violations after 7 iterations (19,426, 2,156, 1,297, 31, 1, 0, 0), 3 h 2 min, peak 23.7 GB
 
 The slice's detailed route took nearly twice as long as in run 012 (75 minutes), because it shared the machine with the filter bank's global route, the top's placements and a CI trial.
 The slice was finished without its ECO round, so that the round's detailed route (about 25 GB) would not overlap the filter bank's (24 GB); ``make eco-pimc_slice`` runs it afterwards.
@@ -127,3 +127,68 @@ In A, three faults remained, each read from the worst paths' cell locations:
 
 C answers each: soft blockages, the south pins between x = 180 and 272 µm (``pin_span.south``), and chains that run north and south in columns of 4.32 µm (``SCAN_ORDER = columns``), so that they cross a partition only on M7.
 A's detailed route was stopped and C was routed.
+
+Variant C routed
+----------------
+
+The top's detailed route (4 threads, on the slice's routed views and the filter bank's clock-tree views) converged in 5 iterations with no violation, in 1 h 49 min at a peak of 10.2 GB::
+
+   7642. 754. 419. 28. 0.
+
+A quick read in OpenSTA on the routed database (``extract_parasitics`` in the flow's session, the flow's constraints with the scan enable free) gave +69.0 ps of setup, −42.7 ps of hold and no slew violator.
+The sign-off command disagrees (below) by 400 ps on the register file's window read and finds 158 slew violators, so that read is not a result; its cause was not looked into.
+
+The top was finished without its ECO round (fill, final report and the GDS with both partitions' routed GDS), because the round's detailed route would not have ended within the session, and the sign-off command's timing groups and the ``macros`` check were run on it (``signoff run signoff/pimc_top.toml --only corners,parasitics,slack,clocks,electrical,macros``)::
+
+   OPEN  slack        32 of 42 items passed
+           fail setup/func/SS: -0.33136 ns (at least 0), u_regs.window_slice[0]$_DFFE_PP_/QN to u_regs.stage_q[20]$_SDFFE_PN0P_/D; 158 of 6527 endpoints miss, by 18.44 ns in all
+           fail hold/func/SS: -0.11735 ns (at least 0), scan_in[49] to u_basis.rotate_b[8]$_DFFE_PP_/SI; 81 of 6477 endpoints miss, by 3.416 ns in all
+           fail output_hold/func/FF: -0.00361 ns (at least 0), u_align.clean_tdata[19]$_SDFFE_PN0P_/QN to clean_tdata[19]; 12 of 119 endpoints miss
+   OPEN  electrical   1 of 13 items passed
+           fail slew/func/SS: 158 pins over; worst place6185/A 0.9349 ns (at most 0.32), _38199_/A 0.847 ns (at most 0.32)
+           fail capacitance/func/SS: 7 pins over; worst place6410/Y 112.3 fF (at most 92.16), place6415/Y 107.5 fF (at most 92.16)
+   FAIL  macros       15 of 16 items passed
+           fail pending/*: nothing fails under the pending row pimc_top:macros: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, top
+     - run 013/014
+     - run 015
+   * - setup, slow corner
+     - −940.7 ps
+     - −331.4 ps (158 endpoints)
+   * - hold, slow corner
+     - −337.9 ps
+     - −117.4 ps (81 endpoints)
+   * - slew violators, slow corner
+     - 533 (up to 1.61 ns)
+     - 158 (up to 0.935 ns)
+   * - load violators
+     - 41 (up to 121 fF)
+     - 7 (up to 112.3 fF)
+   * - ``macros``
+     - the slice's abstract differed in 12 obstruction layers
+     - passes
+
+The worst setup paths are the register file's window read, whose select ``u_regs.window_slice`` fans out to the four slices' captured window words, and the hold misses are mostly on paths from ``scan_in`` ports to scan inputs, which the ECO round's hold repair is for.
+The ``macros`` row was taken off the pending list.
+
+Filter bank
+-----------
+
+Finished without an ECO round and read by the sign-off command's timing groups (``--only corners,parasitics,slack,clocks,electrical``)::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row pimc_fbank:electrical: remove the row
+   OPEN  slack        30 of 36 items passed
+           fail hold/func/SS: -0.017602 ns (at least 0), scan_in[4] to u_analysis.g_bank[1].u_buffer.entry[163]$_DFF_P_/SI; 1 of 22312 endpoints miss
+
+Setup is met (run 012: −0.3 ps), the slew misses are gone and the row was taken off the pending list, and one scan input misses hold by 17.6 ps.
+Its routed abstract has the size of its clock-tree abstract (117,626 bytes), and the top's ``macros`` check passes on both.
+
+Not run on the rebuilt levels
+-----------------------------
+
+The whole sign-off runs (``drc``, ``lvs``, ``ir``, ``rtl``, ``power`` and the rest), the ECO rounds of the slice and the top, the flat timing, the clock reports and the scan simulation were not run on the databases of this run within the session; their last figures are those of run 014 on the previous databases.

@@ -241,13 +241,24 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      -
    * - 015
-     - top, variant C (soft blockages, pins and chains)
+     - filter bank
      - RTL freeze
-     - global route, then detailed route
-     - −521.1 (global route)
-     - −32,958
-     - −68.4
+     - GDS (rebuilt, without ECO)
+     - met (sign-off)
+     -
+     - −17.6 (one scan input)
+     - 0
      - 0
      -
+     -
+   * - 015
+     - top, variant C (soft blockages, pins and chains)
+     - RTL freeze
+     - GDS, without ECO; sign-off timing groups
+     - −331.4 (sign-off; −521.1 at global route)
+     - −18,440
+     - −117.4
+     - 0
+     - 0
      -
      -

@@ -5,15 +5,15 @@ The top forms the third-order basis x·|x|² from the transmit stream and shifts
 The design is a hardened top (`pimc_top`) with four placements of the hardened RLS slice (`pimc_slice`) and one hardened filter bank (`pimc_fbank`), and 20 SRAM macros.
 The base revision targets 952.32 MHz, and a timing ECO on its routed database is to raise it to 983.04 MHz.
 
-![pimc_top routed: slices and filter bank as abstracts with the top's M7 straps, the top's own logic in the strips, the channels and south of the filter bank](doc/images/pimc_top_routed.png)
+![pimc_top routed (run 015): slices and filter bank as abstracts with the top's M7 straps; the top's own logic west at the channel between slices 0 and 1, south of the filter bank, and in the east strip](doc/images/pimc_top_routed.png)
 
-The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images of runs 012 and 013, copied unchanged; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
+The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images of run 015, copied unchanged; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
 
-**Status: not signed off.** The RTL is frozen (see below), and the first pass from RTL to GDS is complete at every level, with misses.
+**Status: not signed off.** The RTL is frozen (see below), and every level has been taken from RTL to GDS, with misses.
 Every level was built again from a clean checkout in run 015, with repair margins below the slew and load limits, partition abstracts that block M1 to M6 over the whole die, and a top placement that keeps the top's logic off the far side of the filter bank.
-The rebuilt slice is routed with no router violation and misses setup by 15.0 ps on extracted parasitics, with no slew or load violator; its timing ECO round and the filter bank's and the top's detailed routes were still running when this revision landed.
-At global route the new top placement misses setup by 521 ps and hold by 68 ps, against 931 ps and 214 ps for the previous placement rebuilt the same way (run 015); the worst paths now lie inside the register file.
-The sign-off figures in the table below are those of run 014 unless a row names run 015; `signoff run` has not yet run whole on the rebuilt levels.
+All three levels route with no router violation.
+On the sign-off command's timing groups, the rebuilt slice misses setup by 15.0 ps and the filter bank hold by 17.6 ps on one scan input, and neither has a slew or load violator any more; the rebuilt top misses setup by 331.4 ps in its register file's window read and hold by 117.4 ps, mostly on scan inputs, against 940.7 ps and 337.9 ps before (run 015).
+The ECO rounds of the slice and the top, and the whole sign-off runs (DRC, LVS, IR drop, the RTL proof) of the rebuilt levels, have not yet been run; their figures below are those of run 014 on the previous databases.
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
@@ -30,8 +30,8 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner: slice −15.0 ps (run 015; −15.6 ps in run 012), filter bank −0.3 ps (1 endpoint), top −940.7 ps (**misses**); flat across the hierarchy −940.7 ps; the rebuilt top at global route −521.1 ps (run 015) | runs 012 to 015 |
-| hold at every corner | no violation | slice +1.7 ps, filter bank met; top −337.9 ps (**miss**); flat −245.0 ps at the fast corner | run 014 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner, sign-off: slice −15.0 ps (15 endpoints), filter bank met, top −331.4 ps (158 endpoints) (**misses**); flat across the hierarchy −940.7 ps on the previous databases (run 014) | run 015 |
+| hold at every corner | no violation | slice +0.9 ps; filter bank −17.6 ps on one scan input; top −117.4 ps on 81 endpoints (**misses**) | run 015 |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | not started | |
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
 | update of a subband | at most 96 cycles | 91 cycles (`FIGURE update_cycles`) | `test=workload` |
@@ -49,7 +49,7 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 52 of 52 chains at the top | run 014, `make scan-sim` |
 | four-state reset | no control output unknown after reset | passes, 656 cycles, 200 outputs, 6 APB transfers | `make xprop-sim` |
 | clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 86.4 ps, 317.1 ps; filter bank 119.7 ps, 438.2 ps; top 362.2 ps, 1,227.7 ps (**misses**) | run 014 |
-| clock and signal slew | Liberty's and the SDC's limits | misses at every level: clock slew 73.5, 86.7 and 150.9 ps against 60 ps; signal slew up to 0.35 ns in the partitions and 1.61 ns at the top against 0.32 ns | run 014 |
+| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015), top 158 slew and 7 load violators, up to 0.935 ns and 112.3 fF (**miss**, run 015); clock slew: slice 73.2 ps (run 015), filter bank 86.7 ps and top 150.9 ps (run 014) against 60 ps | runs 014, 015 |
 | static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20%, top 2.77% (**misses**) | run 014 |
 | DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes; top: DRC not finished (36 of 308 windows, 22,360 markers, mostly via enclosures), LVS finds 3 shorts (**open**) | run 014 |
 | power | recorded | slice 54.5 mW, filter bank 50.1 mW on the workload | run 014 |
@@ -75,7 +75,7 @@ In run 015, on a machine shared with the filter bank's global route, the top's p
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and GNU make.
-`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test`, which took 19 min 40 s from a fresh clone on the 15-core machine.
+`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test`, which took 19 min 40 s from a fresh clone on the 15-core machine, and 47 minutes for a revision of run 015 while the machine was routing.
 
 ## Use
 
