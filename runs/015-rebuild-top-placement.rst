@@ -168,6 +168,12 @@ The top was finished without its ECO round (fill, final report and the GDS with 
    * - load violators
      - 41 (up to 121 fF)
      - 7 (up to 112.3 fF)
+   * - port-register skew, slow corner
+     - 181.9 ps on all 112 port registers
+     - 91.5 ps on 39 of 111
+   * - clock slew, typical corner
+     - 150.9 ps on 2 pins
+     - 81.8 ps on 2 of 2,703 pins
    * - ``macros``
      - the slice's abstract differed in 12 obstruction layers
      - passes
