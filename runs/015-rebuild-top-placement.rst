@@ -191,7 +191,10 @@ Finished without an ECO round and read by the sign-off command's timing groups (
    OPEN  slack        30 of 36 items passed
            fail hold/func/SS: -0.017602 ns (at least 0), scan_in[4] to u_analysis.g_bank[1].u_buffer.entry[163]$_DFF_P_/SI; 1 of 22312 endpoints miss
 
-Setup is met (run 012: −0.3 ps), the slew misses are gone and the row was taken off the pending list, and one scan input misses hold by 17.6 ps.
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 90.663 ps (at most 60), u_synthesis.u_buffer.entry[824]$_DFF_P_/CLK; 166 of 11023 pins over
+
+Setup is met by 0.7 ps (run 012: −0.3 ps), the slew misses are gone and the row was taken off the pending list, port-register skew passes (run 014: 55.0 ps), one scan input misses hold by 17.6 ps, and clock slew is 90.7 ps on 166 pins (run 014: 86.7 ps on 223).
 Its routed abstract has the size of its clock-tree abstract (117,626 bytes), and the top's ``macros`` check passes on both.
 
 Not run on the rebuilt levels

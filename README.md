@@ -49,7 +49,7 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 52 of 52 chains at the top | run 014, `make scan-sim` |
 | four-state reset | no control output unknown after reset | passes, 656 cycles, 200 outputs, 6 APB transfers | `make xprop-sim` |
 | clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 86.4 ps, 317.1 ps; filter bank 119.7 ps, 438.2 ps; top 362.2 ps, 1,227.7 ps (**misses**) | run 014 |
-| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015), top 158 slew and 7 load violators, up to 0.935 ns and 112.3 fF (**miss**, run 015); clock slew: slice 73.2 ps and top 81.8 ps (run 015), filter bank 86.7 ps (run 014), against 60 ps | runs 014, 015 |
+| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015), top 158 slew and 7 load violators, up to 0.935 ns and 112.3 fF (**miss**, run 015); clock slew: slice 73.2 ps, filter bank 90.7 ps and top 81.8 ps (run 015), against 60 ps | runs 014, 015 |
 | static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20%, top 2.77% (**misses**) | run 014 |
 | DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes; top: DRC not finished (36 of 308 windows, 22,360 markers, mostly via enclosures), LVS finds 3 shorts (**open**) | run 014 |
 | power | recorded | slice 54.5 mW, filter bank 50.1 mW on the workload | run 014 |
