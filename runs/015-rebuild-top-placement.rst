@@ -131,6 +131,8 @@ A's detailed route was stopped and C was routed.
 Variant C routed
 ----------------
 
+Variant C was built in a second checkout of the same revision with a build folder of its own, which took the partitions' views from the first, and with ``ECO_ROUNDS`` set to 0 for the route stage so that the round could wait for the filter bank's routed views.
+
 The top's detailed route (4 threads, on the slice's routed views and the filter bank's clock-tree views) converged in 5 iterations with no violation, in 1 h 49 min at a peak of 10.2 GB::
 
    7642. 754. 419. 28. 0.
@@ -138,7 +140,7 @@ The top's detailed route (4 threads, on the slice's routed views and the filter 
 A quick read in OpenSTA on the routed database (``extract_parasitics`` in the flow's session, the flow's constraints with the scan enable free) gave +69.0 ps of setup, −42.7 ps of hold and no slew violator.
 The sign-off command disagrees (below) by 400 ps on the register file's window read and finds 158 slew violators, so that read is not a result; its cause was not looked into.
 
-The top was finished without its ECO round (fill, final report and the GDS with both partitions' routed GDS), because the round's detailed route would not have ended within the session, and the sign-off command's timing groups and the ``macros`` check were run on it (``signoff run signoff/pimc_top.toml --only corners,parasitics,slack,clocks,electrical,macros``)::
+The top was finished without its ECO round (fill, final report and the GDS with both partitions' routed GDS), because the round's detailed route would not have ended in the time left for this run, and the sign-off command's timing groups and the ``macros`` check were run on it (``signoff run signoff/pimc_top.toml --only corners,parasitics,slack,clocks,electrical,macros``)::
 
    OPEN  slack        32 of 42 items passed
            fail setup/func/SS: -0.33136 ns (at least 0), u_regs.window_slice[0]$_DFFE_PP_/QN to u_regs.stage_q[20]$_SDFFE_PN0P_/D; 158 of 6527 endpoints miss, by 18.44 ns in all
@@ -200,4 +202,4 @@ Its routed abstract has the size of its clock-tree abstract (117,626 bytes), and
 Not run on the rebuilt levels
 -----------------------------
 
-The whole sign-off runs (``drc``, ``lvs``, ``ir``, ``rtl``, ``power`` and the rest), the ECO rounds of the slice and the top, the flat timing, the clock reports and the scan simulation were not run on the databases of this run within the session; their last figures are those of run 014 on the previous databases.
+The whole sign-off runs (``drc``, ``lvs``, ``ir``, ``rtl``, ``power`` and the rest), the ECO rounds of the slice and the top, the flat timing, the clock reports and the scan simulation were not run on the databases of this run; their last figures are those of run 014 on the previous databases.
