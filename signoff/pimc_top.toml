@@ -36,6 +36,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# Synthesis maps the digit-product array of the 16 x 32 multiplier (an unpacked array
+# read only at constant indices) as a memory, widens it to two words of 84 bits
+# (opt_mem_widen) and names each flop by the wide word and its bit (digit_product[0][0]
+# to [1][83] in the netlist). The proof pairs registers by name, so these rest
+# on the random runs; gate simulation of the bench and the proof against the synthesized
+# netlist cover them too.
+[[retimed]]
+registers = ["u_basis.u_scale_mult.digit_product"]
+reason = "Yosys's opt_mem_widen merges the eight 21-bit digit products into two 84-bit words and names the flops by word and bit, so no flop keeps its RTL name"
+
 # Clock-domain crossings between apb_clk and core_clk (specification, "Clocks and resets")
 [[crossing]]
 scheme = "synchroniser"
