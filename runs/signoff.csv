@@ -3,17 +3,18 @@ pimc_fbank,bench_cycles,27400
 pimc_fbank,bench_refresh_cycles,384
 pimc_fbank,bench_sample_cycles,3
 pimc_fbank,bench_update_cycles,91
-pimc_fbank,cell_area_um2,10281.6
+pimc_fbank,cell_area_um2,10219.7
 pimc_fbank,core_area_um2,19417.1
 pimc_fbank,die_area_um2,20131.1
 pimc_fbank,excepted_endpoints,0
 pimc_fbank,exceptions,2
-pimc_fbank,hold_slack_ns,0.002478
+pimc_fbank,hold_slack_ns,-0.017602
 pimc_fbank,period_ns,1.05006
-pimc_fbank,setup_slack_ns,-0.000322
+pimc_fbank,power_mw,49.8901
+pimc_fbank,setup_slack_ns,0.000737
 pimc_fbank,synth_cells,62580
 pimc_fbank,timed_endpoints,45542
-pimc_fbank,wire_length_um,449321
+pimc_fbank,wire_length_um,444121
 pimc_slice,bench_cycles,27400
 pimc_slice,bench_refresh_cycles,384
 pimc_slice,bench_sample_cycles,3
