@@ -91,10 +91,19 @@ The top can therefore be placed and routed on the clock-tree views (``VIEW_SOURC
 Timing ECO
 ----------
 
-``flow/eco.tcl`` runs on the routed database ahead of filler placement (``PRE_FILLCELL_TCL``), for the rounds that a level's ``ECO_ROUNDS`` asks; ``make eco-LEVEL`` runs it again from the routed database, with fill, the final report and the GDS after it.
-A round extracts the routed parasitics, repairs setup by sizing, threshold swaps and pin swaps and hold by buffers, legalises only the new and changed cells, routes the nets of those cells again, and extracts once more.
-The resizer's buffering and cloning are left out, since on a routed database they fail (``RSZ-0074``); setup misses that need buffers are for the placement to avoid.
-The router's first iteration after an ECO goes over every tile, so a round costs as much memory as the first route (about 22 to 28 GB at a partition), and on the filter bank it crashed (run 012), so the filter bank is finished without a round.
+``flow/eco.tcl`` runs on the routed database ahead of filler placement (``PRE_FILLCELL_TCL``), for the rounds that a level's ``ECO_ROUNDS`` asks; ``make eco-LEVEL`` runs it again from the routed database, with fill, the final report and the GDS after it, and calls the flow's steps without their prerequisites, so that an edited configuration does not rebuild the level from synthesis.
+A round extracts the routed parasitics (its first slack equalled the sign-off command's at the top, −331.36 ps, run 016) and then, in order:
+
+- with ``ECO_CLOCK_REPAIR = 1``, repairs the clock tree's slow edges (``flow/clock_eco.tcl``): each group of register clock pins above 52 ps at the slow corner, and each tree buffer whose input edge is above 0.25 ns, gets a buffer of its own beside it; hardened blocks' and RAMs' clock pins and the buffers ahead of them are left as built, since a sharper edge there moves the partitions against the top's registers; with ``ECO_CLOCK_SKEW = 1`` it also delays port registers that the tree clocks early;
+- with ``ECO_REPAIR_DESIGN = 1``, repairs slew and load with buffers (``repair_design``);
+- repairs setup by sizing, threshold swaps and pin swaps, and hold by buffers (``ECO_HOLD_MARGIN``);
+- legalises only the new and changed cells, and stops on an overlap (``check_placement``);
+- takes the wires off every signal net and routes the block again in detail from the global routes kept in the database, which the round updated for its changed nets (``ECO_FULL_REROUTE``, on by default), then extracts once more.
+
+The resizer's buffering and cloning for setup are left out, since on a routed database they fail (``RSZ-0074``).
+A detailed route that kept the unchanged nets' wires routed every net again over its old wires (1,983,967 violations at 90% of the slice's first iteration, against 14,587 in its first route, run 016), so a round costs a full detailed route: 1 h 31 min at the top on 6 threads (run 016), and at a partition about as long as its first route (75 minutes to 3 hours, runs 012 and 015), with as much memory (about 12 GB at the top, 22 to 28 GB at a partition).
+Two partition routes do not fit the machine beside each other, nor one beside a whole sign-off run and the top's route (the slice's round was stopped by the kernel at 22.1 GB in run 016).
+New nets have no parasitics until the round's last extraction, so the figures that a round prints before it are estimates; the routed result is read by the sign-off command.
 
 The top's own logic
 -------------------

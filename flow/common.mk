@@ -57,6 +57,8 @@ export ROUTING_LAYER_ADJUSTMENT = 0.3
 
 # timing ECO on the routed database, ahead of filler placement; a level sets its rounds
 export PRE_FILLCELL_TCL = flow/eco.tcl
+export ECO_CLOCK_TCL = flow/clock_eco.tcl
+export ECO_CLOCK_REPAIR ?= 0
 export ECO_ROUNDS ?= 0
 export ECO_HOLD_MARGIN ?= 5
 

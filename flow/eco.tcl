@@ -16,9 +16,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
+# The flow's steps each set the cells that repair may not use; the filler step that runs
+# this hook does not, and without it the round used the kit's hold delay cells as long-wire
+# repeaters (HB1xp67 driving 52.9 fF with a 1.26 ns edge) and the routed top came out at
+# -745 ps (run 016).
+set_dont_use $::env(DONT_USE_CELLS)
 
 define_process_corner -ext_model_index 0 X
 proc ::eco_extract {name} {
@@ -43,6 +45,7 @@ proc ::eco_snapshot {block} {
 }
 
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -59,19 +62,45 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # (RSZ-0074).
   # Hold buffers go on the loads' side and need no such route.
   global_route -start_incremental
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 0 -verbose
+  # The clock tree's slow edges and port-register outliers first, since they move the
+  # clock arrivals that the data-path repair below works against (flow/clock_eco.tcl).
+  if {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR) && $round == 1} {
+    source $::env(ECO_CLOCK_TCL)
+    eco_report "round $round, after clock repair (new nets estimated)"
+  }
+  # Slew and load first: a long routed net whose far loads see a slow edge (up to 0.785 ns
+  # at the top's register-file window select, run 015) is a buffering job that sizing
+  # alone cannot do. Its new nets are timed without parasitics (EST-0027) until the
+  # round's extraction.
+  if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    eco_report "round $round, after repair_design (new nets estimated)"
+  }
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin $setup_margin -verbose
+  # the level's delay cells serve hold repair alone
+  if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
   repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
 
-  # only new and resized cells move
+  # only new and resized cells move: a cell that the resizer swapped for a larger one
+  # keeps its origin and overlaps its neighbours until it is legalised (20 overlaps at the
+  # top, and router shorts where they stood, when resized cells were held too, run 016)
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  detailed_placement
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  # an overlap or an off-site cell stops the round here, not after its detailed route
+  check_placement -verbose
 
   # every net on a cell that is new, resized or moved is routed again
   set nets [dict create]
@@ -101,8 +130,34 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "ECO round $round: nothing changed"
     break
   }
+  if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+    eco_report "round $round, dry run, changed nets unrouted"
+    puts "ECO: dry run, stopped before routing"
+    exit 0
+  }
   global_route -end_incremental
+  # With the other nets' wires left in place, the detailed router's first iteration
+  # routed every net again over its own old wires: 1,983,967 violations at 90% of the
+  # slice and 278,865 at half of the top, against 14,587 and 4,870 in their first routes
+  # (run 016). Every signal wire is taken off, and the router starts afresh from the
+  # global routes kept in the database, which the round updated for its changed nets.
+  if {![info exists ::env(ECO_FULL_REROUTE)] || $::env(ECO_FULL_REROUTE)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "ECO round $round: wires taken off all $cleared routed signal nets for a full detailed route"
+  }
   detailed_route {*}$drt_args
+  # No antenna repair here: the kit has no antenna rules and no diode cell, and on the
+  # routed top repair_antennas stopped in order_wires (ODB-0390) and lost the round (run
+  # 016). The routed database is kept, so that a later step can start from it.
+  write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
 }
 
 eco_extract 5_2_eco_final

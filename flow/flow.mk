@@ -61,12 +61,14 @@ $(addprefix final-,$(LEVELS)): final-%: route-%
 
 # The timing ECO (flow/eco.tcl, ECO_ROUNDS in the level's configuration) runs ahead of
 # filler placement; this target runs it again from the routed database, with fill, the
-# final report and the GDS after it.
+# final report and the GDS after it. The flow's own steps are called without their
+# prerequisites: through 'finish', an edit of the level's configuration or a newer view
+# of a partition would rebuild the level from synthesis.
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(LEVELS)): eco-%:
 	test -f $(call results,$*)/5_2_route.odb
 	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
-	$(call orfs,$*) finish
+	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # partition views for the top: timing one session a corner, then the layout, netlist and
 # parasitics as routed. VIEW_SOURCE = 4_cts gives timing views and abstracts from the

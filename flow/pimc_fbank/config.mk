@@ -27,6 +27,10 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export GRT_REPAIR_ITERATIONS = 1500
 export GRT_HOLD_BUFFER_PERCENT = 5
-# The ECO round's detailed route crashed on this block (run 012), so it is finished
-# without one; make eco-pimc_fbank ECO_ROUNDS=1 runs it by hand.
-export ECO_ROUNDS = 0
+# One ECO round: hold on the scan inputs (-17.6 ps at sign-off against -14.2 ps in the
+# flow's session, run 016) and the gated branches' slow clock edges (90.7 ps at the typical
+# corner on 166 pins). Its detailed route crashed in run 012, when the round still held
+# resized cells in place.
+export ECO_ROUNDS = 1
+export ECO_HOLD_MARGIN = 25
+export ECO_CLOCK_REPAIR = 1

@@ -20,3 +20,6 @@ export CTS_LATE_MACROS = fakeregfile_128x64 fakeregfile_32x46
 
 # timing ECO after the detailed route: extracted setup was -15.6 ps on 16 endpoints
 export ECO_ROUNDS = 1
+# Its clock repair buffers the leaf nets whose far registers see more than 52 ps at the
+# slow corner (35 pins over 60 ps at the typical corner in run 015).
+export ECO_CLOCK_REPAIR = 1

@@ -40,6 +40,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # repairs hold against the routed partitions' views, whose clock latency differs from the
 # clock-tree views that the top is placed and routed on.
 export ECO_ROUNDS = 1
+# The routed top's worst setup path (-331 ps at sign-off, run 015) is a window select net
+# whose far loads see a 0.785 ns edge: the round buffers for slew and load first. Sign-off
+# read hold 32 ps worse than the flow's session of both corners (-117.4 against -85.0 ps),
+# so the round repairs hold with that much margin and more.
+export ECO_REPAIR_DESIGN = 1
+export ECO_HOLD_MARGIN = 40
+export ECO_SETUP_MARGIN = 10
+# Clock repair for slow edges only: buffers ahead of early port registers delayed the
+# top's registers that feed the slices and cost 36 ps of setup there (dry run, run 016).
+export ECO_CLOCK_REPAIR = 1
+export ECO_CLOCK_SKEW = 0
 
 # finishing
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis.
