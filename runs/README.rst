@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something; its record gives the tool's lines, the cause and the fix.
 Slack is at the slow corner with 5% OCV and 30 ps uncertainty, with ideal clocks before the clock tree.
 Hold, overflow and DRC columns stay empty until a run reaches clock tree, global route and detailed route.
-``signoff.csv`` is generated: ``signoff run signoff/LEVEL.toml --record`` writes it, and the sign-off check ``record`` compares each later run with it (rows for the slice and the filter bank from run 014).
+``signoff.csv`` is generated: ``signoff run signoff/LEVEL.toml --record`` writes it, and the sign-off check ``record`` compares each later run with it (rows for the slice and the filter bank from run 016).
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
    * - 015
      - slice
      - RTL freeze
-     - GDS (rebuilt; ECO round run afterwards)
+     - GDS (rebuilt, without ECO)
      - −15.0 (extracted)
      - −77.7
      - +0.9
@@ -258,6 +258,39 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - −331.4 (sign-off; −521.1 at global route)
      - −18,440
      - −117.4
+     - 0
+     - 0
+     -
+     -
+   * - 016
+     - slice
+     - RTL freeze
+     - whole sign-off run on run 015's GDS; ECO round stopped (memory)
+     - −15.0 (sign-off)
+     - −77.7
+     - +0.9
+     -
+     - 0
+     - 75,335
+     - 9,769
+   * - 016
+     - filter bank
+     - RTL freeze
+     - whole sign-off run on run 015's GDS
+     - +0.7 (sign-off)
+     -
+     - −17.6 (one scan input)
+     -
+     - 0
+     - 69,099
+     - 10,220
+   * - 016
+     - top
+     - RTL freeze
+     - ECO round with full detailed route, cells outside the flow's set
+     - −745.3 (extracted)
+     - −30,560
+     - −69.2
      - 0
      - 0
      -
