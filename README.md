@@ -77,7 +77,7 @@ In run 015, on a machine shared with the filter bank's global route, the top's p
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and GNU make.
-`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test`, which took 19 min 40 s from a fresh clone on the 15-core machine, and 47 minutes for a revision of run 015 while the machine was routing.
+`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test`, which took 19 min 40 s from a fresh clone on the 15-core machine, 47 minutes for a revision of run 015 while the machine was routing, and 32 min 22 s for the revision of run 016 beside the top's detailed route (exit 0, empty HOME).
 
 ## Use
 
