@@ -100,13 +100,59 @@ OpenSTA on its final database and parasitics with the slow Liberty files gave th
 The slew and load repair had put the kit's hold delay cells in as long-wire repeaters (67 of them, ``wire*``): the flow's steps each set the cells that repair may not use (``DONT_USE_CELLS``, which bars ``*xp*``), and the filler step, which runs the round, does not.
 The round now sets them itself and frees a level's delay cells (``HOLD_DELAY_CELLS``) for the hold repair alone.
 The dry runs above had the same fault, so their figures are no guide to a top repaired within the flow's cells.
-The round was started again with that change (10 threads); its result is not part of this record.
+The round was started again with that change, on 10 threads.
+Sizing then used only the flow's cells (150 cells resized), and hold repair, with plain buffers only, added 7,810 new cells in all; the full detailed route converged to no violation (8,158 after the first iteration), and the round's last extraction read::
 
-The top that the sign-off command has read is therefore still run 015's, finished without a round: setup −331.4 ps, hold −117.4 ps (run 015).
-On it, with this run's configuration:
+   ECO after: setup worst slack -306.01 ps, hold worst slack -92.84 ps, setup TNS -15766.97 ps, hold TNS -1296.11 ps
 
-- ``signoff run`` with ``--only lvs`` (a copy of ``signoff/pimc_top.toml`` pointing at the saved database of run 015) passed, 7 of 7 items, in 3,028 s; run 014's three shorts, one into ``u_slice2``, are gone with the abstracts that block M1 to M6;
-- ``--only rtl`` passed (below).
+The sign-off command's timing groups and RTL proof on it (``signoff run signoff/pimc_top.toml --only corners,parasitics,slack,clocks,electrical,rtl -j 6``)::
+
+   OPEN  electrical   7 of 13 items passed, 134 s
+           fail slew/func/SS: 41 pins over; worst place6750/A 0.8959 ns (at most 0.32), place6185/A 0.6307 ns (at most 0.32)
+   OPEN  slack        34 of 42 items passed, 134 s
+           fail setup/func/SS: -0.30601 ns (at least 0), u_basis.rotate_b[9]$_DFFE_PP_/QN to u_basis.u_rotate_mult.digit_product[2][26]$_DFF_P_/D; 94 of 6527 endpoints miss, by 15.76 ns in all
+           fail hold/func/SS: -0.12285 ns (at least 0), scan_in[49] to u_basis.rotate_b[8]$_DFFE_PP_/SI; 7 of 6477 endpoints miss, by 0.1524 ns in all
+           fail setup/func/TT: -0.001413 ns (at least 0), u_core_reset.sync_rst_n$_DFF_PN0_/QN to u_align.clean_tdata[14]$_SDFFE_PN0P_/D; 2 of 6527 endpoints miss
+           fail hold/func/FF: -0.098726 ns (at least 0), scan_in[49] to u_basis.rotate_b[8]$_DFFE_PP_/SI; 47 of 6477 endpoints miss, by 1.225 ns in all
+   PASS  rtl          7 of 7 items passed, 208 s
+   OPEN  clocks       13 of 16 items passed, 306 s
+           fail port_skew/func/SS/core_clk: 0.091557 ns (at most 0.052503), u_input.tx_underrun$_SDFF_PN0_/CLK at 0.8258, mean 0.7343; 39 of 111 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off
+     - run 015, no round
+     - run 016, with the round
+   * - setup, slow corner
+     - −331.4 ps, 158 endpoints
+     - −306.0 ps, 94 endpoints
+   * - hold, slow and fast corners
+     - −117.4 ps on 81, −102.6 ps on 194 endpoints
+     - −122.9 ps on 7, −98.7 ps on 47 endpoints
+   * - output hold, fast corner
+     - −3.6 ps on 12 outputs
+     - met
+   * - slew and load violators
+     - 158 and 7
+     - 41 and 0
+   * - register clock slew, typical corner
+     - 81.8 ps on 2 pins
+     - 25.7 ps, met
+   * - port-register skew
+     - 91.5 ps, 39 of 111
+     - 91.6 ps, 39 of 111
+
+The window select's path is gone from the worst; the worst now starts at ``u_basis.rotate_b[9]``, a register at the head of a scan chain, which the tree clocks at 874 ps against 693 ps at the multiplier that it feeds, through five of the round's hold buffers (about 300 ps) that answer its scan input's hold.
+The clock repair's buffer on ``clknet_5_18_0_clk_regs`` made that branch later rather than earlier, and the 40 ps hold margin put buffers on paths that the sign-off command would have passed at a smaller one.
+The next round would leave that branch as built, repair hold on the scan inputs at their own side, and lower the margin; it was not started, since a round costs about 1 h 15 min and the session's time was spent.
+The remaining slew violators are on the core reset's fan-out, whose routed wires the round's ``repair_design`` did not see as slow.
+The project's scan simulation passes on the top with its round, 52 of 52 chains (``make scan-sim-pimc_top``, the filter bank's netlist of run 015 given by ``SCAN_NETLIST_pimc_fbank``, 301 s), and its layout check passes (channels 10.00 and 10.37 µm, the PLL keep-out empty, SLVT 5.2%).
+
+On the top of run 015, finished without a round, with this run's configuration:
+
+- ``signoff run`` with ``--only lvs`` (a copy of ``signoff/pimc_top.toml`` pointing at the saved database of run 015) passed, 7 of 7 items, in 3,028 s; run 014's three shorts, one into ``u_slice2``, are gone with the abstracts that block M1 to M6; the top with its round was not put through LVS;
+- ``--only rtl`` passed (below), as it did on the top with its round.
 
 The top's DRC was not run: about 30 core-hours for its 308 windows did not fit beside the routes.
 

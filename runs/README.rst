@@ -295,3 +295,14 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - 0
      -
      -
+   * - 016
+     - top
+     - RTL freeze
+     - ECO round within the flow's cells, full detailed route; sign-off timing groups
+     - −306.0 (sign-off)
+     - −15,767 (extracted)
+     - −122.9
+     - 0
+     - 0
+     -
+     -
