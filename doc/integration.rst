@@ -94,8 +94,8 @@ Timing ECO
 ``flow/eco.tcl`` runs on the routed database ahead of filler placement (``PRE_FILLCELL_TCL``), for the rounds that a level's ``ECO_ROUNDS`` asks; ``make eco-LEVEL`` runs it again from the routed database, with fill, the final report and the GDS after it, and calls the flow's steps without their prerequisites, so that an edited configuration does not rebuild the level from synthesis.
 A round extracts the routed parasitics (its first slack equalled the sign-off command's at the top, −331.36 ps, run 016) and then, in order:
 
-- with ``ECO_CLOCK_REPAIR = 1``, repairs the clock tree's slow edges (``flow/clock_eco.tcl``): each group of register clock pins above 52 ps at the slow corner, and each tree buffer whose input edge is above 0.25 ns, gets a buffer of its own beside it; hardened blocks' and RAMs' clock pins and the buffers ahead of them are left as built, since a sharper edge there moves the partitions against the top's registers; with ``ECO_CLOCK_SKEW = 1`` it also delays port registers that the tree clocks early;
-- with ``ECO_REPAIR_DESIGN = 1``, repairs slew and load with buffers (``repair_design``);
+- with ``ECO_CLOCK_REPAIR = 1``, repairs the clock tree's slow edges (``flow/clock_eco.tcl``): each group of register clock pins above 52 ps at the slow corner, and each tree buffer whose input edge is above 0.25 ns, gets a buffer of its own beside it; a group of tree buffers first moves to a buffer of the same tree within 40 µm of it whose output switches within 25 ps of its own driver's, since a buffer beside loads at the end of a long clock wire mends their edge but not the wire's delay (at the top it clocked one branch 181 ps after the rest of the tree, run 016); hardened blocks' and RAMs' clock pins and the buffers ahead of them are left as built, since a sharper edge there moves the partitions against the top's registers; with ``ECO_CLOCK_SKEW = 1`` it also delays port registers that the tree clocks early;
+- with ``ECO_REPAIR_DESIGN = 1``, repairs slew and load with buffers (``repair_design``), in the rounds up to ``ECO_REPAIR_DESIGN_ROUNDS``; its buffers go on nets that have no route yet and are sized for straight wires, so a last round that sizes alone sees the routes that go round a partition;
 - repairs setup by sizing, threshold swaps and pin swaps, and hold by buffers (``ECO_HOLD_MARGIN``);
 - legalises only the new and changed cells, and stops on an overlap (``check_placement``);
 - takes the wires off every signal net and routes the block again in detail from the global routes kept in the database, which the round updated for its changed nets (``ECO_FULL_REROUTE``, on by default), then extracts once more.
@@ -103,6 +103,7 @@ A round extracts the routed parasitics (its first slack equalled the sign-off co
 The resizer's buffering and cloning for setup are left out, since on a routed database they fail (``RSZ-0074``).
 A detailed route that kept the unchanged nets' wires routed every net again over its old wires (1,983,967 violations at 90% of the slice's first iteration, against 14,587 in its first route, run 016), so a round costs a full detailed route: 1 h 31 min at the top on 6 threads (run 016), and at a partition about as long as its first route (75 minutes to 3 hours, runs 012 and 015), with as much memory (about 12 GB at the top, 22 to 28 GB at a partition).
 Two partition routes do not fit the machine beside each other, nor one beside a whole sign-off run and the top's route (the slice's round was stopped by the kernel at 22.1 GB in run 016).
+``ECO_FIRST_ROUND`` continues from a database that earlier rounds routed (``5_2_eco_routed.odb`` read as the routed database), which is how the top's second and third rounds were run in run 017; ``make eco-pimc_top`` with its three rounds makes the same steps in one session.
 New nets have no parasitics until the round's last extraction, so the figures that a round prints before it are estimates; the routed result is read by the sign-off command.
 
 The top's own logic

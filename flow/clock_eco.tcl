@@ -146,19 +146,90 @@ namespace eval ::clock_eco {
     return $slow
   }
 
+  # A tree buffer placed far from the loads that it drives leaves them a long clock wire,
+  # whose delay and edge no buffer beside the loads can mend: at the top, the leaf buffers
+  # of clknet_5_18_0 stood 88 um from their driver, saw a 390 ps edge 130 ps after it, and
+  # the buffer that the round put beside them clocked that branch 181 ps after the rest of
+  # the tree (run 016). Such a group of tree-buffer loads moves to a nearby buffer of the
+  # same tree whose output switches no later than its own driver's, so that its arrival
+  # stays within the tree's spread.
+  variable reparent_um [expr {[info exists ::env(ECO_CLOCK_REPARENT_UM)] ? $::env(ECO_CLOCK_REPARENT_UM) : 40.0}]
+  variable reparent_max_fanout 12
+  # ns either side of the group's own driver's output arrival
+  variable reparent_window 0.025
+
+  proc driver {net} {
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { return $it }
+    }
+    return NULL
+  }
+
+  proc reparent {net group} {
+    variable block
+    variable dbu
+    variable reparent_um
+    variable reparent_max_fanout
+    variable reparent_window
+    if {[llength [lsearch -all -inline -not [lmap it $group { is_register_clock $it }] 0]]} { return 0 }
+    set drv [driver $net]
+    if {$drv eq "NULL"} { return 0 }
+    set drv_arrival [arrival $drv]
+    lassign [centroid $group] cx cy
+    set members [lmap it $group { [$it getInst] getName }]
+    set best NULL
+    set best_d 1e30
+    foreach cand [clock_nets] {
+      if {$cand eq $net} continue
+      set cdrv [driver $cand]
+      if {$cdrv eq "NULL"} continue
+      set cinst [$cdrv getInst]
+      if {[[$cinst getMaster] isBlock] || [lsearch -exact $members [$cinst getName]] >= 0} continue
+      # a tree buffer of the same tree, not one of the group's own, and not ahead of a
+      # hardened block, whose clock edge the level's views time
+      if {![regexp {^clk} [$cinst getName]] || [feeds_block $cinst]} continue
+      if {[llength [$cand getITerms]] - 1 + [llength $group] > $reparent_max_fanout} continue
+      # its output switches with the group's own driver's, within the window; the group
+      # then sheds the long wire's delay, and the tree's other branches stay as built
+      if {[catch {arrival $cdrv} carr] || abs($carr - $drv_arrival) > $reparent_window} continue
+      lassign [xy $cdrv] x y
+      set d [expr {hypot($x / $dbu - $cx, $y / $dbu - $cy)}]
+      if {$d < $best_d} { set best_d $d; set best $cand }
+    }
+    if {$best eq "NULL" || $best_d > $reparent_um} {
+      puts "clock ECO: no driver of the same arrival within [format %.0f $reparent_um] um of the\
+        [llength $group] slow loads of [$net getName]"
+      return 0
+    }
+    puts "clock ECO: [llength $group] loads of [$net getName] (driver output at [format %.4f $drv_arrival] ns)\
+      moved to [$best getName], [format %.1f $best_d] um from them (output at\
+      [format %.4f [arrival [driver $best]]] ns): [join $members]"
+    foreach it $group {
+      $it disconnect
+      $it connect $best
+    }
+    return 1
+  }
+
   proc repair_slew {} {
     variable buffer
     set added 0
+    set moved 0
     foreach net [clock_nets] {
       set slow [slow_loads $net]
       if {![llength $slow]} continue
       # a net whose every load is slow is split in clusters; a buffer for all of them at
       # their centroid would only move the wire
       foreach group [clusters $slow] {
+        if {[reparent $net $group]} {
+          incr moved
+          continue
+        }
         insert $net $group $buffer slew
         incr added
       }
     }
+    puts "clock ECO: $moved groups of tree buffers moved to a nearer driver"
     return $added
   }
 

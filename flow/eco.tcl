@@ -51,7 +51,10 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# ECO_FIRST_ROUND > 1 continues from a database that earlier rounds routed, read in place
+# of the routed one: the clock repair of the first round is then not made again.
+set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
+for {set round $first_round} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_extract 5_2_eco_$round
   eco_report "round $round, before"
 
@@ -72,7 +75,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # at the top's register-file window select, run 015) is a buffering job that sizing
   # alone cannot do. Its new nets are timed without parasitics (EST-0027) until the
   # round's extraction.
-  if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  # A buffer that repair_design puts on a net that has no route yet is sized for a straight
+  # wire; at the top such a net went round the filter bank, and its BUFx2 drove 47.7 fF with
+  # a 310 ps edge (round 2, run 017). A later round with sizing alone sees that route.
+  set design_rounds [expr {[info exists ::env(ECO_REPAIR_DESIGN_ROUNDS)] ? $::env(ECO_REPAIR_DESIGN_ROUNDS) : $::env(ECO_ROUNDS)}]
+  if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) && $round <= $design_rounds} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
     eco_report "round $round, after repair_design (new nets estimated)"
   }

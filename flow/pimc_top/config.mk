@@ -36,16 +36,18 @@ export CTS_LATE_MACROS = fakeram7_256x32
 # detailed route on extracted ones (flow/eco.tcl) instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The routed top's misses came from nets that went round the filter bank (run 013); with
-# the east channel kept free of its cells, one round repairs what is left, and it also
-# repairs hold against the routed partitions' views, whose clock latency differs from the
-# clock-tree views that the top is placed and routed on.
-export ECO_ROUNDS = 1
+# the east channel kept free of its cells, the ECO rounds repair what is left, and they
+# also repair hold against the routed partitions' views, whose clock latency differs from
+# the clock-tree views that the top is placed and routed on.
+export ECO_ROUNDS = 3
 # The routed top's worst setup path (-331 ps at sign-off, run 015) is a window select net
-# whose far loads see a 0.785 ns edge: the round buffers for slew and load first. Sign-off
-# read hold 32 ps worse than the flow's session of both corners (-117.4 against -85.0 ps),
-# so the round repairs hold with that much margin and more.
+# whose far loads see a 0.785 ns edge: the first rounds buffer for slew and load. Their
+# buffers are sized for straight wires, so the last round sizes alone, on routed wires.
 export ECO_REPAIR_DESIGN = 1
-export ECO_HOLD_MARGIN = 40
+export ECO_REPAIR_DESIGN_ROUNDS = 2
+# A hold margin of 40 ps put 7,810 buffers in, some on scan paths that share a net with
+# the rotation multiplier's inputs, and cost that path 300 ps of setup (run 016).
+export ECO_HOLD_MARGIN = 20
 export ECO_SETUP_MARGIN = 10
 # Clock repair for slow edges only: buffers ahead of early port registers delayed the
 # top's registers that feed the slices and cost 36 ps of setup there (dry run, run 016).
