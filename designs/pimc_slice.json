@@ -75,7 +75,8 @@
    "+test=gap",
    "+test=errors",
    "+test=nco_peak",
-   "+test=modes"
+   "+test=modes",
+   "+test=tone"
   ],
   "instance": "dut.u_slice0"
  },

@@ -86,7 +86,8 @@
    "+test=gap",
    "+test=errors",
    "+test=nco_peak",
-   "+test=modes"
+   "+test=modes",
+   "+test=tone"
   ]
  },
  "spec": "doc/spec.rst",

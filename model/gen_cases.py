@@ -30,6 +30,9 @@ WORKLOAD_SHIFT = 27
 WORKLOAD_NCO = 0x1C71C71C
 UNIT_WEIGHT = 1 << 20
 
+TONE_SHIFT = 31
+TONE_FLOOR = 1000
+
 
 def reg(name):
     return pm.ADDRESS_OF[name]
@@ -161,6 +164,11 @@ def ofdm(rng, count, rms, size=64, used=40):
         spectrum[carriers] = rng.choice([-1, 1], len(carriers)) + 1j * rng.choice([-1, 1], len(carriers))
         symbols.extend(np.fft.ifft(spectrum) * size / np.sqrt(2 * len(carriers)))
     return np.array(symbols[:count]) * rms
+
+
+def tone(count, amplitude, band):
+    angles = 2 * np.pi * band * np.arange(count) / pm.BANDS
+    return quantize(amplitude * np.exp(1j * angles))
 
 
 def pim_channel(rng):
@@ -368,12 +376,17 @@ def case_reset_core():
     case.core_reset(reset_at, reset_length)
     release = reset_at + reset_length
     case.quiet(release, release + 600)
+
+    # the core reset clears the Q part that this read stages, and the WIN_Q read after it shows that
+    staged = (2, 1, 3)
+    case.sequence(reset_at - 1000, [(pm.KIND_READ, pm.window_address(*staged, 0), 0, 0)])
     restart = case.sequence(release, [
         (pm.KIND_WRITE, reg("ctrl"), ENABLE | ADAPT),
         (pm.KIND_WRITE, reg("basis_shift"), WORKLOAD_SHIFT),
         (pm.KIND_WRITE, reg("nco_freq"), WORKLOAD_NCO),
         (pm.KIND_READ, reg("ctrl"), 0),
         (pm.KIND_READ, reg("basis_shift"), 0),
+        (pm.KIND_READ, pm.window_address(*staged, 1), 0),
     ])
     count = 1400
     cycles = case.stream(restart + 100, quantize(ofdm(case.rng, count, 5000)), [(0, 0)] * count)
@@ -791,9 +804,49 @@ def case_modes():
     return case
 
 
+# traffic offset of six-cycle strobes that starts every pass of local band 1 five cycles into the
+# last T_CAP cycles of a slot, so that the pass of band 0 ten cycles earlier comes before them
+def late_pass_offset(first, release=5, period=6):
+    for offset in range(pm.SLOT_CYCLES):
+        start = first + offset + period * 15 + pm.L_PASS + 10
+        if (start - release - pm.S0) % pm.SLOT_CYCLES == pm.SLOT_CYCLES - pm.T_CAP + 5:
+            return offset
+    raise RuntimeError("no traffic phase puts a pass of band 1 at the end of a slot")
+
+
+def case_tone():
+    case = Case("tone", True, 12)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    start = case.sequence(10, [
+        (pm.KIND_WRITE, reg("basis_shift"), TONE_SHIFT),
+        (pm.KIND_WRITE, reg("upd_floor"), TONE_FLOOR),
+        (pm.KIND_WRITE, reg("ctrl"), ENABLE | ADAPT),
+    ])
+
+    # A tone at the centre of band 4 leaves every other band of slice 0 under the floor, so
+    # REFRESH_CYCLES_MAX of slice 0 is that of its local band 1 alone. Blocks 96 cycles apart
+    # keep each pass at one slot phase, and band 1 is captured for the slot after next.
+    first = start + 100
+    first += late_pass_offset(first)
+    count = 500
+    cycles = case.stream(first, tone(count, 10000, 4), [(0, 0)] * count, period=6)
+    end = case.sequence(cycles[-1] + 600, [(pm.KIND_READ, pm.counter_address(0, counter), 0) for counter in range(3)])
+
+    # band 7 at a level whose largest regressor part has its highest bit at 12
+    count = 1200
+    cycles = case.stream(end + 100, tone(count, 4900, 7), [(0, 0)] * count)
+    receive_from_basis(case, pim_channel(case.rng), 4.0)
+    end = case.sequence(cycles[-1] + 600, [(pm.KIND_READ, pm.ADDR_STATUS, 0, 0x11F)])
+    end = counter_reads(case, end, counters=(0,))
+    case.grow(end + TAIL)
+    case.variants = base_variants(case)
+    return case
+
+
 BUILDERS = [
     case_workload, case_bypass, case_frozen, case_reset_core, case_reset_apb, case_reset_overlap,
-    case_restart, case_gap, case_errors, case_nco_peak, case_modes,
+    case_restart, case_gap, case_errors, case_nco_peak, case_modes, case_tone,
 ]
 
 

@@ -38,7 +38,7 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
 | update of a subband | at most 96 cycles | 91 cycles (`FIGURE update_cycles`) | `test=workload` |
 | refresh of every subband | at most 384 cycles | 384 cycles (`FIGURE refresh_cycles`) | `test=workload` |
-| function | bit-exact with the reference model | 11 of 11 runs pass at every level; mutants pass at every level; the bench passes on the synthesized and routed netlists (`gatesim`) at every level (slice and filter bank again in run 016) | `make bench`, runs 014, 016 |
+| function | bit-exact with the reference model | 12 of 12 runs pass at every level; mutants pass at every level, with the survivors and their reasons listed in `tb/README.rst`; the bench passes on the synthesized and routed netlists (`gatesim`) at every level (slice and filter bank again in run 016) | `make bench`, runs 014, 016 |
 | coverage | 90% of lines and branches | top 99.4% of lines, 98.6% of branches; slice 98.9%, 97.3%; passes at every level | `make bench`, run 014 |
 | netlist against RTL | proved | slice and filter bank pass (run 016); top: passes on the routed top of run 015 once the multiplier's digit products, which synthesis renames as a widened memory, rest on the random runs (23 of 9,385 compare points on random cycles) | run 016 |
 | cells, slice | at most 66,000 without buffers and ties (1.5 × 44,000) | 66,395 (**miss**, 0.6% over) | run 006, run 014 |
