@@ -103,7 +103,7 @@ A round extracts the routed parasitics (its first slack equalled the sign-off co
 The resizer's buffering and cloning for setup are left out, since on a routed database they fail (``RSZ-0074``).
 A detailed route that kept the unchanged nets' wires routed every net again over its old wires (1,983,967 violations at 90% of the slice's first iteration, against 14,587 in its first route, run 016), so a round costs a full detailed route: 1 h 31 min at the top on 6 threads (run 016), and at a partition about as long as its first route (75 minutes to 3 hours, runs 012 and 015), with as much memory (about 12 GB at the top, 22 to 28 GB at a partition).
 Two partition routes do not fit the machine beside each other, nor one beside a whole sign-off run and the top's route (the slice's round was stopped by the kernel at 22.1 GB in run 016).
-``ECO_FIRST_ROUND`` continues from a database that earlier rounds routed (``5_2_eco_routed.odb`` read as the routed database), which is how the top's second and third rounds were run in run 017; ``make eco-pimc_top`` with its three rounds makes the same steps in one session.
+``ECO_FIRST_ROUND`` continues from a database that earlier rounds routed (``5_2_eco_routed.odb`` read as the routed database), which is how the top's second round was run in run 017 (a third, with sizing alone, stopped in its incremental global route on congestion, GRT-0116); ``make eco-pimc_top`` with its two rounds makes the same steps in one session.
 New nets have no parasitics until the round's last extraction, so the figures that a round prints before it are estimates; the routed result is read by the sign-off command.
 
 The top's own logic

@@ -167,6 +167,8 @@ for {set round $first_round} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   write_db $::env(RESULTS_DIR)/5_2_eco_routed.odb
 }
 
-eco_extract 5_2_eco_final
-eco_report "after"
+# No extraction after the last route: extract_parasitics drops the router's patches from
+# the wires, and the flow writes the database after this hook. Without them the sign-off
+# routing check found 20,505 M2 minimum-area violations in the top of round 2 (run 017).
+# The next round's first extraction, or sign-off, reads the slack of this one.
 file delete $::env(DESIGN_NAME).totCap

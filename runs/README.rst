@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something; its record gives the tool's lines, the cause and the fix.
 Slack is at the slow corner with 5% OCV and 30 ps uncertainty, with ideal clocks before the clock tree.
 Hold, overflow and DRC columns stay empty until a run reaches clock tree, global route and detailed route.
-``signoff.csv`` is generated: ``signoff run signoff/LEVEL.toml --record`` writes it, and the sign-off check ``record`` compares each later run with it (rows for the slice and the filter bank from run 016).
+``signoff.csv`` is generated: ``signoff run signoff/LEVEL.toml --record`` writes it, and the sign-off check ``record`` compares each later run with it (rows for the slice and the filter bank from run 016, for the top from run 017).
 
 .. list-table::
    :header-rows: 1
@@ -304,5 +304,27 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - −122.9
      - 0
      - 0
+     -
+     -
+   * - 017
+     - top
+     - RTL freeze
+     - two ECO rounds with a clock branch moved and a hold margin of 20 ps; whole sign-off run without DRC
+     - −194.4 (sign-off)
+     - −2,322 (sign-off)
+     - +5.1
+     - 0
+     - 0 (router); deck not run
+     -
+     - 3,641
+   * - 017
+     - top
+     - RTL freeze
+     - third ECO round, sizing alone: stopped in its incremental global route (GRT-0116)
+     -
+     -
+     -
+     -
+     -
      -
      -

@@ -31,3 +31,20 @@ pimc_slice,setup_slack_ns,-0.015033
 pimc_slice,synth_cells,72445
 pimc_slice,timed_endpoints,26746
 pimc_slice,wire_length_um,385898
+pimc_top,bench_cycles,27400
+pimc_top,bench_refresh_cycles,384
+pimc_top,bench_sample_cycles,3
+pimc_top,bench_update_cycles,91
+pimc_top,cell_area_um2,3640.99
+pimc_top,core_area_um2,149706
+pimc_top,die_area_um2,151417
+pimc_top,excepted_endpoints,348
+pimc_top,exceptions,6
+pimc_top,hold_slack_ns,0.005102
+pimc_top,max_delays_ns,11.0501
+pimc_top,period_ns,1.05006
+pimc_top,power_mw,284.438
+pimc_top,setup_slack_ns,-0.194439
+pimc_top,synth_cells,22119
+pimc_top,timed_endpoints,13300
+pimc_top,wire_length_um,250898

@@ -39,12 +39,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the east channel kept free of its cells, the ECO rounds repair what is left, and they
 # also repair hold against the routed partitions' views, whose clock latency differs from
 # the clock-tree views that the top is placed and routed on.
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 2
 # The routed top's worst setup path (-331 ps at sign-off, run 015) is a window select net
-# whose far loads see a 0.785 ns edge: the first rounds buffer for slew and load. Their
-# buffers are sized for straight wires, so the last round sizes alone, on routed wires.
+# whose far loads see a 0.785 ns edge: the rounds buffer for slew and load first.
 export ECO_REPAIR_DESIGN = 1
-export ECO_REPAIR_DESIGN_ROUNDS = 2
 # A hold margin of 40 ps put 7,810 buffers in, some on scan paths that share a net with
 # the rotation multiplier's inputs, and cost that path 300 ps of setup (run 016).
 export ECO_HOLD_MARGIN = 20

@@ -5,17 +5,18 @@ The top forms the third-order basis x·|x|² from the transmit stream and shifts
 The design is a hardened top (`pimc_top`) with four placements of the hardened RLS slice (`pimc_slice`) and one hardened filter bank (`pimc_fbank`), and 20 SRAM macros.
 The base revision targets 952.32 MHz, and a timing ECO on its routed database is to raise it to 983.04 MHz.
 
-![pimc_top routed with its ECO round (run 016): slices and filter bank as abstracts with the top's M7 straps; the top's own logic west at the channel between slices 0 and 1, south of the filter bank, and in the east strip](doc/images/pimc_top_routed.png)
+![pimc_top routed with its two ECO rounds (run 017): slices and filter bank as abstracts with the top's M7 straps; the top's own logic west at the channel between slices 0 and 1, south of the filter bank, and in the east strip](doc/images/pimc_top_routed.png)
 
-The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images, copied unchanged: the partitions' of run 015, the top's of run 016; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
+The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images, copied unchanged: the partitions' of run 015, the top's of run 017; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL is frozen (see below), and every level has been taken from RTL to GDS, with misses.
 Every level was built again from a clean checkout in run 015, with repair margins below the slew and load limits, partition abstracts that block M1 to M6 over the whole die, and a top placement that keeps the top's logic off the far side of the filter bank.
 All three levels route with no router violation.
 The slice and the filter bank have had whole sign-off runs on those databases (run 016): 24 checks pass at each, DRC and LVS among them, and each is open only on listed items: the slice misses setup by 15.0 ps on 15 endpoints, the filter bank hold by 17.6 ps on one scan input, both miss the clock slew limit and the partitions' IR-drop limit, and the slice is 0.6% over its cell ceiling.
-The rebuilt top's RTL proof passes with its ECO round, and its LVS on the top of run 015 before the round (run 016).
-The timing ECO round on the routed database was made to work in run 016 (a full detailed route after its changes, legalisation of resized cells, the flow's cell set, slew and clock repair); on the top it took setup from −331.4 ps on 158 endpoints to −306.0 ps on 94, hold from 81 endpoints to 7 at the slow corner (worst −122.9 ps, scan inputs), slew violators from 158 to 41 and load violators from 7 to 0, and the register clock slew now passes; the worst path now starts at a scan-head register that the tree clocks 181 ps late, behind the round's own hold buffers.
-The top's port-register skew (91.6 ps against 52.5 ps) remains open, and its DRC has not been run on the rebuilt top.
+The top has had its first whole sign-off run on the rebuilt top, without DRC (run 017): 23 checks pass, LVS, routing, rtl, equiv, gatesim, bench, coverage and mutants among them, and it is open on setup, slew, port-register skew, IR drop and its partitions' levels.
+Two timing ECO rounds on the routed top (run 017), with a clock branch moved off an 88 µm clock wire and a hold margin of 20 ps, took setup from −331.4 ps on 158 endpoints (run 015) to −194.4 ps on 23, and hold is met at every corner; the worst paths are the core reset's fan-out to the alignment logic and the register file's window select, on nets that go round the filter bank.
+Flat timing across the hierarchy misses setup by 207.9 ps on the window write data into the slices, which the slices' views time at +15.7 ps, and hold by 15.9 ps inside slice 0.
+The top's static IR drop reads 11.1% against 2.0% once the partitions draw their own power at their pins, and its DRC has not been run on the rebuilt top.
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
@@ -32,14 +33,14 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner, sign-off: slice −15.0 ps (15 endpoints), filter bank +0.7 ps (run 016), top −306.0 ps (94 endpoints) after its ECO round (run 016; −331.4 ps without it, run 015) (**misses**); flat across the hierarchy −940.7 ps on the previous databases (run 014) | runs 015, 016 |
-| hold at every corner | no violation | slice +0.9 ps; filter bank −17.6 ps on one scan input (run 016); top −122.9 ps on 7 endpoints at the slow corner, 47 at the fast one, scan inputs (run 016) (**misses**) | runs 015, 016 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner, sign-off: slice −15.0 ps (15 endpoints), filter bank +0.7 ps (run 016), top −194.4 ps (23 endpoints) after two ECO rounds (run 017; −306.0 ps after run 016's round, −331.4 ps without a round in run 015) (**misses**); flat across the hierarchy −207.9 ps, on the window write data into the slices (run 017) | runs 015, 016, 017 |
+| hold at every corner | no violation | slice +0.9 ps; filter bank −17.6 ps on one scan input (run 016); top met at every corner (run 017); flat across the hierarchy −15.9 ps inside slice 0 at the fast corner (run 017) (**misses**) | runs 016, 017 |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | not started | |
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
 | update of a subband | at most 96 cycles | 91 cycles (`FIGURE update_cycles`) | `test=workload` |
 | refresh of every subband | at most 384 cycles | 384 cycles (`FIGURE refresh_cycles`) | `test=workload` |
-| function | bit-exact with the reference model | 12 of 12 runs pass at every level; mutants pass at every level, with the survivors and their reasons listed in `tb/README.rst`; the bench passes on the synthesized and routed netlists (`gatesim`) at every level (slice and filter bank again in run 016) | `make bench`, runs 014, 016 |
-| coverage | 90% of lines and branches | top 99.4% of lines, 98.6% of branches; slice 98.9%, 97.3%; passes at every level | `make bench`, run 014 |
+| function | bit-exact with the reference model | 12 of 12 runs pass at every level; mutants pass at every level, with the survivors and their reasons listed in `tb/README.rst`; the bench passes on the synthesized and routed netlists (`gatesim`) at every level (slice and filter bank in run 016 with the 11 runs of that time, top in run 017 with 12) | `make bench`, runs 016, 017 |
+| coverage | 90% of lines and branches | top 99.4% of lines, 98.6% of branches; slice 98.9%, 97.3%; filter bank 99.7%, 99.6%; passes at every level | `make bench`, run 017 |
 | netlist against RTL | proved | slice and filter bank pass (run 016); top: passes on the routed top of run 015 once the multiplier's digit products, which synthesis renames as a widened memory, rest on the random runs (23 of 9,385 compare points on random cycles) | run 016 |
 | cells, slice | at most 66,000 without buffers and ties (1.5 × 44,000) | 66,395 (**miss**, 0.6% over) | run 006, run 014 |
 | cells, filter bank | at most 60,000 without buffers and ties | 58,623 | run 006 |
@@ -48,16 +49,17 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | outline | 1.5 : 1, channels at most 12 µm | top 476.064 × 318.06 µm (1.497 : 1), channels 9.996 and 10.368 µm; slice 127.44 × 152.82 µm | runs 010, 014 |
 | PLL keep-out | 40 × 40 µm, no cells, no M1 to M7 | placement blockage and routing obstructions in place, `check-layout` passes on the routed top | run 014 |
 | SLVT share | at most 32% of cells at every level | routed: slice 18.9%, filter bank 9.2%, top 6.5% | run 014 |
-| scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 8 of 8 chains at the slice, 12 of 12 at the filter bank and 52 of 52 at the top with its ECO round (run 016) | run 016, `make scan-sim` |
-| four-state reset | no control output unknown after reset | passes, 656 cycles, 200 outputs, 6 APB transfers | `make xprop-sim` |
-| clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 91.4 ps, 315.7 ps; filter bank 94.4 ps, 425.1 ps (run 016); top 362.2 ps, 1,227.7 ps on the previous database (run 014) (**miss**) | runs 014, 016 |
-| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015), top 41 slew violators up to 0.896 ns, no load violator (**miss**, run 016; 158 and 7 in run 015); clock slew: slice 73.2 ps, filter bank 90.7 ps (**misses**, run 016), top 25.7 ps (run 016), against 60 ps | runs 014, 015 |
-| static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20% (run 016), top 2.77% (run 014) (**misses**) | runs 014, 016 |
-| DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes (run 016); top: LVS passes on the rebuilt top of run 015 (run 016), DRC not run on it (**open**; run 014's unfinished run on the previous top held 22,360 markers, mostly via enclosures) | runs 014, 016 |
-| power | recorded | slice 54.5 mW, filter bank 49.9 mW on the workload | run 016 |
+| scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 8 of 8 chains at the slice, 12 of 12 at the filter bank (run 016) and 52 of 52 at the top with its two ECO rounds (run 017) | run 016, `make scan-sim` |
+| four-state reset | no control output unknown after reset | passes, 656 cycles, 200 outputs, 6 APB transfers (run 017) | `make xprop-sim` |
+| clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 91.4 ps, 315.7 ps; filter bank 94.4 ps, 425.1 ps (run 016); top 208.0 ps, 864.4 ps, with the partitions' registers at a mean of 657 to 797 ps against the top's 773 ps (run 017) (**miss**) | runs 016, 017 |
+| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015), top 29 slew violators up to 0.740 ns on the core reset's fan-out, no load violator (**miss**, run 017; 41 in run 016, 158 and 7 load violators in run 015); clock slew: slice 73.2 ps, filter bank 90.7 ps (**misses**, run 016), top passes (run 017), against 60 ps | runs 015, 016, 017 |
+| static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20% (run 016), top 11.08% with the partitions' own power drawn at their pins (run 017) (**misses**) | runs 016, 017 |
+| DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes (run 016); top: LVS and the routing rules pass on the top of run 017, DRC not run on the rebuilt top (**open**; run 014's unfinished run on the previous top held 22,360 markers, mostly via enclosures) | runs 014, 016, 017 |
+| power | recorded | slice 54.5 mW, filter bank 49.9 mW on the workload (run 016); top 284.4 mW with its partitions (run 017) | runs 016, 017 |
 
 Time of a full rebuild (`make signoff`), from the stage times of runs 012 and 013 on this 15-core, 47 GB machine, not measured as one run: the slice's stages took 107 minutes in all (75 in detailed routing), the filter bank's 134 (103), the top's 84, and each partition's views 6; the partitions' detailed routes need about 22 to 24 GB each and run one after the other, so the rebuild to the top's GDS takes about 5 h 20 min, and the three sign-off runs about 30 minutes more side by side.
 In run 015, on a machine shared with the filter bank's global route, the top's placements and a CI trial, the slice's detailed route took 2 h 21 min.
+The top's two ECO rounds, each with a full detailed route, add 64 and 67 minutes on 8 threads (run 017), and the top's sign-off run without DRC took 47 minutes on 8 cores; its DRC would take about 31 core-hours.
 
 ## Layout of the repository
 
