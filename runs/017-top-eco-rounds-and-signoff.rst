@@ -138,6 +138,8 @@ The same run on the top without its patches had failed ``routing`` as above and 
 
 The static drop of 11.08% (77.5 mV at slice 3's supply pins) is new against run 014's 2.77% on the previous top.
 The run now counts each partition with the power of its own run, drawn at its pins (4 × 54.5 mW and 49.9 mW of the 284.4 mW); run 014's top run was stopped before it wrote its power figure, so the two were not compared, and the grid and feed points are unchanged since then.
+The drop file (``ir/VDD.voltage.csv``) holds one node for each partition, near the middle of its outline (slice 3 at 340.44, 76.03 µm), and the worst of the top's own cells lie in the channel between slices 2 and 3 at 0.6376 V (8.9%).
+Whether the partitions' currents should be spread over their supply pins, and how the top's straps carry them, was not read.
 
 Tests for surviving mutants
 ---------------------------
