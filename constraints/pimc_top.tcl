@@ -59,3 +59,10 @@ foreach {from to} {core_clk apb_clk apb_clk core_clk} {
   # the synchronizers give the hold margin
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# partition pins
+# The partitions' timing views carry no transition limit on their pins, so a top net
+# reached slice 2 with a 1.66 ns edge (u_slice2/win_wdata[32], run 017) that neither the
+# flow's repair nor the sign-off electrical check saw. The kit's own limit is set for the
+# whole design, since a limit on pins is not accepted.
+set_max_transition 320 [current_design]

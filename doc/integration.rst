@@ -84,6 +84,7 @@ Views
 It also copies the routed netlist, SPEF and GDS beside them in ``build/LEVEL/views``.
 The top is placed and timed with these views, and its GDS takes the partitions' GDS in.
 The Liberty views carry each partition's clock insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), which the top's clock tree subtracts at the partitions' clock pins.
+The views carry no transition or load limit on their pins, so the top's SDC sets the kit's transition limit (320 ps) for the whole design, and the top's repair and sign-off then see the edges at the partitions' inputs (up to 1.95 ns on the window write data before it was set, run 017).
 
 Each abstract blocks M1 to M6 over the partition's whole die, whether it is written from the clock-tree database or from the routed one (``flow/views.tcl`` marks those layers at two corners of the die for the session that writes it), so that the two abstracts are the same and the top never routes over a partition below M7.
 The top can therefore be placed and routed on the clock-tree views (``VIEW_SOURCE=4_cts``) while its partitions are in detailed routing; its timing ECO and sign-off then read the routed views, whose clock latency differs.

@@ -202,3 +202,18 @@ Not run
 - ``drc`` on the top, as above.
 - The partitions' ECO rounds: a partition's round needs a full detailed route (22 to 28 GB, 75 minutes to 3 hours), then its whole sign-off run, its views and the top's timing again, which the session could not give beside the top's rounds.
 - The cause of the third round's global-route congestion, of the flat-versus-view difference on the slices' inputs, and of the top's IR drop.
+
+Slow edges at the partitions' pins
+----------------------------------
+
+The flat miss on the window write data has its cause in the top: ``place6422`` (BUFx8) drives 106.5 fF over a route round the filter bank, and the edge at ``u_slice2/win_wdata[32]`` is 1.657 ns.
+The slice's view has a scalar setup arc at that pin (−79.6 ps, taken at a sharp edge) and no ``max_transition``, so neither the flow's repair nor the sign-off electrical check saw the edge, while the slice's first input buffer, in the flat netlist, switches about 220 ps later on it.
+The top's SDC now sets the kit's transition limit for the whole design (``set_max_transition 320 [current_design]``, since OpenSTA takes no limit on a cell's pins), and ``signoff run --only electrical,sdc,constrained`` on the same top then reads::
+
+   OPEN  electrical   7 of 13 items passed, 131 s
+           fail slew/func/SS: 220 pins over; worst u_slice0/win_wdata[22] 1.948 ns (at most 0.32), u_slice0/win_wdata[39] 1.899 ns (at most 0.32)
+   PASS  constrained  19 of 19 items passed, 271 s
+   PASS  sdc          21 of 21 items passed, 271 s
+
+The top has not been repaired with that limit: an ECO round (``repair_design`` reads it) or a new placement is the next step.
+The views' output pins carry no load limit either, which was not looked into further.

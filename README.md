@@ -16,6 +16,7 @@ The slice and the filter bank have had whole sign-off runs on those databases (r
 The top has had its first whole sign-off run on the rebuilt top, without DRC (run 017): 23 checks pass, LVS, routing, rtl, equiv, gatesim, bench, coverage and mutants among them, and it is open on setup, slew, port-register skew, IR drop and its partitions' levels.
 Two timing ECO rounds on the routed top (run 017), with a clock branch moved off an 88 µm clock wire and a hold margin of 20 ps, took setup from −331.4 ps on 158 endpoints (run 015) to −194.4 ps on 23, and hold is met at every corner; the worst paths are the core reset's fan-out to the alignment logic and the register file's window select, on nets that go round the filter bank.
 Flat timing across the hierarchy misses setup by 207.9 ps on the window write data into the slices, which the slices' views time at +15.7 ps, and hold by 15.9 ps inside slice 0.
+Those nets reach the slices with edges up to 1.95 ns, which neither the flow nor sign-off saw because the partitions' views carry no transition limit on their pins; the top's SDC now sets the kit's 320 ps for the whole design, and the top has not yet been repaired with it.
 The top's static IR drop reads 11.1% against 2.0% once the partitions draw their own power at their pins, and its DRC has not been run on the rebuilt top.
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
@@ -52,7 +53,7 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 8 of 8 chains at the slice, 12 of 12 at the filter bank (run 016) and 52 of 52 at the top with its two ECO rounds (run 017) | run 016, `make scan-sim` |
 | four-state reset | no control output unknown after reset | passes, 656 cycles, 200 outputs, 6 APB transfers (run 017) | `make xprop-sim` |
 | clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 91.4 ps, 315.7 ps; filter bank 94.4 ps, 425.1 ps (run 016); top 208.0 ps, 864.4 ps, with the partitions' registers at a mean of 657 to 797 ps against the top's 773 ps (run 017) (**miss**) | runs 016, 017 |
-| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015), top 29 slew violators up to 0.740 ns on the core reset's fan-out, no load violator (**miss**, run 017; 41 in run 016, 158 and 7 load violators in run 015); clock slew: slice 73.2 ps, filter bank 90.7 ps (**misses**, run 016), top passes (run 017), against 60 ps | runs 015, 016, 017 |
+| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015); top 220 slew violators up to 1.948 ns, most of them partition input pins on the window write data, which the views left unlimited until the top's SDC set the kit's 320 ps for the design, and 29 of the top's own cells up to 0.740 ns on the core reset's fan-out, no load violator (**miss**, run 017); clock slew: slice 73.2 ps, filter bank 90.7 ps (**misses**, run 016), top passes (run 017), against 60 ps | runs 015, 016, 017 |
 | static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20% (run 016), top 11.08% with the partitions' own power drawn at their pins (run 017) (**misses**) | runs 016, 017 |
 | DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes (run 016); top: LVS and the routing rules pass on the top of run 017, DRC not run on the rebuilt top (**open**; run 014's unfinished run on the previous top held 22,360 markers, mostly via enclosures) | runs 014, 016, 017 |
 | power | recorded | slice 54.5 mW, filter bank 49.9 mW on the workload (run 016); top 284.4 mW with its partitions (run 017) | runs 016, 017 |
