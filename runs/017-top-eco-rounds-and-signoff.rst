@@ -20,7 +20,7 @@ The round of run 016 gave the six leaves a buffer of their own beside them (``cl
    clock ECO: 6 loads of clknet_5_18_0_clk_regs (driver output at 0.6245 ns) moved to clknet_2_0_0_clk_regs,
    28.2 um from them (output at 0.6047 ns)
 
-The hold margin went from 40 to 20 ps, since the 7,810 buffers of run 016's round had put five of them on ``rotate_b[9]``'s output, which the scan path shares with the multiplier's inputs (about 300 ps of that path's setup).
+The hold margin went from 40 to 20 ps. Run 016's round added 7,810 cells, and the path from ``rotate_b[9]`` ran through five hold buffers (two of them the round's) on a net that its scan path shares with the multiplier's inputs, about 300 ps of that path's setup.
 
 Rounds
 ------
@@ -193,15 +193,8 @@ The window write data from the register file into slice 2 meets setup by 15.7 ps
    view   place6422/Y -> u_slice2/win_wdata[32]          551.5 ps, then the view's setup arc 79.6 ps
    flat   place6422/Y -> u_slice2/hold18179/Y            801.5 ps, then four buffers and the register's setup
 
-On the slice's side of the pin the flat path takes about 220 ps more than the view's arc; the cause was not read.
+On the slice's side of the pin the flat path takes about 220 ps more than the view's arc (see below).
 Hold inside slice 0 misses by 15.9 ps flat (``u_update.g_lane[0].u_lane.p_im[2]`` to ``u_update.g_k[6].word_im[22]``), against +0.9 ps in the slice's own run.
-
-Not run
--------
-
-- ``drc`` on the top, as above.
-- The partitions' ECO rounds: a partition's round needs a full detailed route (22 to 28 GB, 75 minutes to 3 hours), then its whole sign-off run, its views and the top's timing again, which the session could not give beside the top's rounds.
-- The cause of the third round's global-route congestion, of the flat-versus-view difference on the slices' inputs, and of the top's IR drop.
 
 Slow edges at the partitions' pins
 ----------------------------------
@@ -215,5 +208,15 @@ The top's SDC now sets the kit's transition limit for the whole design (``set_ma
    PASS  constrained  19 of 19 items passed, 271 s
    PASS  sdc          21 of 21 items passed, 271 s
 
-The top has not been repaired with that limit: an ECO round (``repair_design`` reads it) or a new placement is the next step.
+The top has not been repaired with that limit.
+A dry run of a third round on round 2's database, with the limit and ``repair_design`` (changes made, nothing routed), found 135 slew violations and put 185 buffers on them; its estimates were −6.7 ps of setup after ``repair_design`` and +10.1 ps after sizing and hold repair.
+Estimates of new nets are placement-based, and round 2's own (+2.9 ps after sizing) came out at −194.4 ps once routed, so the round has to be routed to be judged.
 The views' output pins carry no load limit either, which was not looked into further.
+
+Not run
+-------
+
+- ``drc`` on the top, as above.
+- An ECO round of the top with the transition limit on the partitions' pins, and the top's sign-off run after it.
+- The partitions' ECO rounds: a partition's round needs a full detailed route (22 to 28 GB, 75 minutes to 3 hours), then its whole sign-off run, its views and the top's timing again, which the session could not give beside the top's rounds.
+- The cause of the third round's global-route congestion and of the top's IR drop.
