@@ -102,3 +102,10 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(FLOW_BUILD)/$*
+
+# timing of the placed level on global-route parasitics (flow/grt_probe.tcl); it writes
+# the log grt_probe.log and a congestion report, and changes no database
+.PHONY: $(addprefix grt-probe-,$(LEVELS))
+$(addprefix grt-probe-,$(LEVELS)): grt-probe-%:
+	test -f $(call results,$*)/3_place.odb
+	$(call orfs,$*) run RUN_SCRIPT=flow/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe

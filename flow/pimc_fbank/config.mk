@@ -30,7 +30,10 @@ export GRT_HOLD_BUFFER_PERCENT = 5
 # One ECO round: hold on the scan inputs (-17.6 ps at sign-off against -14.2 ps in the
 # flow's session, run 016) and the gated branches' slow clock edges (90.7 ps at the typical
 # corner on 166 pins). Its detailed route crashed in run 012, when the round still held
-# resized cells in place.
-export ECO_ROUNDS = 1
+# resized cells in place. The round routes the whole filter bank again in detail (about
+# 100 to 180 minutes and 25 GB, not beside the slice's route on a 47 GB machine), so it is
+# off in the flow's route and run on the routed database by make eco-pimc_fbank
+# ECO_ROUNDS=1.
+export ECO_ROUNDS = 0
 export ECO_HOLD_MARGIN = 25
 export ECO_CLOCK_REPAIR = 1

@@ -18,8 +18,18 @@ export PLACE_DENSITY = 0.62
 # RAM clock pins join the register tree after it is built
 export CTS_LATE_MACROS = fakeregfile_128x64 fakeregfile_32x46
 
-# timing ECO after the detailed route: extracted setup was -15.6 ps on 16 endpoints
-export ECO_ROUNDS = 1
-# Its clock repair buffers the leaf nets whose far registers see more than 52 ps at the
-# slow corner (35 pins over 60 ps at the typical corner in run 015).
+# routing
+# The repair on global-route parasitics aims 20 ps above the limit: the routed and
+# extracted slice read 15.0 ps below its global-route figure on 15 endpoints (runs 015 and
+# 016). That was the ECO round's work after the detailed route, but a round routes the
+# whole slice again in detail (75 to 140 minutes, about 25 GB, which cannot overlap the
+# filter bank's route on a 47 GB machine), and it has not run to its end in three runs.
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
+export GRT_SETUP_MARGIN = 20
+
+# timing ECO after the detailed route: off (see above); make eco-pimc_slice ECO_ROUNDS=1
+# runs it on the routed database. Its clock repair buffers the leaf nets whose far
+# registers see more than 52 ps at the slow corner (35 pins over 60 ps at the typical
+# corner in run 015).
+export ECO_ROUNDS = 0
 export ECO_CLOCK_REPAIR = 1

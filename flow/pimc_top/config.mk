@@ -30,11 +30,19 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 250}
 export CTS_LATE_MACROS = fakeram7_256x32
 
 # routing
-# Repair at global route reroutes each repaired net incrementally, and over the top's
-# outline each reroute costs seconds: repair_design had done 11,000 of 27,111 nets after
-# 40 minutes. The top repairs after its tree on placement parasitics and after the
-# detailed route on extracted ones (flow/eco.tcl) instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route, on global-route parasitics: the placement's and the clock
+# tree's repairs build their buffer trees on straight Steiner trees across the filter
+# bank, over which the top routes only M7, a vertical layer, so that every net between
+# its west and east halves runs round it through the south strip; only routed estimates
+# show that detour (a global-route probe at placement read -262.7 ps against -6.3 ps on
+# placement parasitics, run 019). The repair reroutes each repaired net incrementally and
+# is slow over the top's outline (repair_design had done 11,000 of 27,111 nets after 40
+# minutes in run 013), which the partitions' detailed routes, one after the other, leave
+# time for. Hold is left to the ECO rounds (GRT_REPAIR_SETUP_ONLY): the top is routed on
+# the partitions' clock-tree views, whose clock latency is not the routed one.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
+export GRT_REPAIR_SETUP_ONLY = 1
 # The routed top's misses came from nets that went round the filter bank (run 013); with
 # the east channel kept free of its cells, the ECO rounds repair what is left, and they
 # also repair hold against the routed partitions' views, whose clock latency differs from
