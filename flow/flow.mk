@@ -107,5 +107,13 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 # the log grt_probe.log and a congestion report, and changes no database
 .PHONY: $(addprefix grt-probe-,$(LEVELS))
 $(addprefix grt-probe-,$(LEVELS)): grt-probe-%:
-	test -f $(call results,$*)/3_place.odb
-	$(call orfs,$*) run RUN_SCRIPT=flow/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe
+	test -f $(call results,$*)/$(or $(GRT_PROBE_STAGE),3_place).odb
+	$(call orfs,$*) run RUN_SCRIPT=flow/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe$(if $(GRT_PROBE_STAGE),_$(GRT_PROBE_STAGE))
+
+# the detailed route alone, from the level's global route, without the ECO rounds and
+# fill that the flow's route step runs after it: the top's rounds repair against the
+# partitions' routed views, which come later than its own route
+.PHONY: $(addprefix droute-,$(LEVELS))
+$(addprefix droute-,$(LEVELS)): droute-%:
+	test -f $(call results,$*)/5_1_grt.odb
+	$(call orfs,$*) do-5_2_route

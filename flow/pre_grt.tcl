@@ -34,3 +34,30 @@ if {[env_var_exists_and_non_empty GRT_REPAIR_SETUP_ONLY] && $::env(GRT_REPAIR_SE
   }
   puts "pre_grt: the global-route repair takes setup alone"
 }
+# The flow legalizes after each repair at global route with the placer's default search
+# (500 sites, 100 rows). At the top, repair buffers on nets that cross a partition land
+# over it, farther than that from a row (DPL-0036 on 11 long-wire buffers, run 020), so
+# GRT_DETAIL_PLACEMENT_ARGS gives that legalization the level's placement arguments (the
+# flow erases DETAIL_PLACEMENT_ARGS itself before this step).
+if {[env_var_exists_and_non_empty GRT_DETAIL_PLACEMENT_ARGS]} {
+  rename ::detailed_placement ::flow_grt_detailed_placement
+  proc ::detailed_placement {args} {
+    if {![llength $args]} { set args $::env(GRT_DETAIL_PLACEMENT_ARGS) }
+    ::flow_grt_detailed_placement {*}$args
+  }
+  puts "pre_grt: legalization at global route with $::env(GRT_DETAIL_PLACEMENT_ARGS)"
+}
+# GRT_REPAIR_DESIGN = 0 skips the slew and load repair at global route, and
+# GRT_SETUP_SEQUENCE gives the setup repair there its moves. At the top the repair
+# legalizes each long-wire buffer as it inserts it, with the placer's default search,
+# and buffers that land over a partition's middle, more than 27 um from a row, stop the
+# step (DPL-0036 on 11 buffers, twice, run 020), so the top sizes and swaps alone there.
+if {[env_var_exists_and_non_empty GRT_REPAIR_DESIGN] && !$::env(GRT_REPAIR_DESIGN)} {
+  proc ::repair_design_helper {args} {
+    puts "pre_grt: no slew and load repair at global route (GRT_REPAIR_DESIGN = 0)"
+  }
+}
+if {[env_var_exists_and_non_empty GRT_SETUP_SEQUENCE]} {
+  set ::env(SETUP_MOVE_SEQUENCE) $::env(GRT_SETUP_SEQUENCE)
+  puts "pre_grt: setup repair at global route with the moves $::env(GRT_SETUP_SEQUENCE)"
+}

@@ -43,6 +43,12 @@ export CTS_LATE_MACROS = fakeram7_256x32
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export GRT_REPAIR_SETUP_ONLY = 1
+export GRT_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
+# The slew and load repair there legalizes each long-wire buffer with the placer's
+# default search and stops on those that land over a partition (DPL-0036, run 020):
+# the top sizes and swaps cells alone at global route, and buffers in its ECO rounds.
+export GRT_REPAIR_DESIGN = 0
+export GRT_SETUP_SEQUENCE = sizeup,swap,vt_swap
 # The routed top's misses came from nets that went round the filter bank (run 013); with
 # the east channel kept free of its cells, the ECO rounds repair what is left, and they
 # also repair hold against the routed partitions' views, whose clock latency differs from
