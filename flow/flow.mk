@@ -117,3 +117,11 @@ $(addprefix grt-probe-,$(LEVELS)): grt-probe-%:
 $(addprefix droute-,$(LEVELS)): droute-%:
 	test -f $(call results,$*)/5_1_grt.odb
 	$(call orfs,$*) do-5_2_route
+
+# threshold swaps on the failing setup paths of a routed level (flow/vt_eco.tcl), then the
+# flow's finishing steps again from the swapped database; no wire moves
+.PHONY: $(addprefix vt-eco-,$(LEVELS))
+$(addprefix vt-eco-,$(LEVELS)): vt-eco-%:
+	test -f $(call results,$*)/6_final.spef
+	$(call orfs,$*) run RUN_SCRIPT=flow/vt_eco.tcl RUN_LOG_NAME_STEM=vt_eco
+	$(call orfs,$*) do-finish do-gds

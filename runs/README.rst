@@ -383,3 +383,36 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      -
      -
+   * - 020
+     - slice
+     - RTL freeze
+     - rebuilt on a new machine; global-route repair 20 ps above the limit, one detailed route (0 violations, 1 h 49 min, 24.0 GB); whole sign-off run
+     - −0.8
+     - −0.8
+     - +0.8
+     - none
+     - 0
+     -
+     -
+   * - 020
+     - slice
+     - RTL freeze
+     - two cells swapped to SLVT on the routed slice (``make vt-eco-pimc_slice``), finished again; whole sign-off run (setup and hold met; open on size, clock slew, IR drop)
+     - +7.7
+     - 0
+     - +0.8
+     - none
+     - 0
+     -
+     - 9,779.9
+   * - 020
+     - top
+     - RTL freeze
+     - global route with sizing, pin and threshold swaps on global-route parasitics (the slew and load repair there stopped twice on DPL-0036); detailed route stopped for memory in its second iteration
+     - −157.6 (global-route parasitics, propagated clocks)
+     - −4,875.0
+     -
+     - none
+     -
+     -
+     -
