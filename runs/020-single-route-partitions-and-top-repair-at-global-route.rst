@@ -115,6 +115,11 @@ The target then ran the flow's finishing steps again from the swapped database (
    SIGNOFF FAIL pimc_slice (not signed off): 24 passed; failed: slack; open: size, ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup (+7.7 ps at the slow corner) and hold (+0.8 ps) are met in both modes at every corner; the check failed only on the pending row, which has been taken off the list.
+The timing check alone, made again with the row taken off (``signoff run signoff/pimc_slice.toml --only slack``)::
+
+   PASS  slack        36 of 36 items passed, 363 s
+   figures: period_ns=1.0501 setup_slack_ns=0.007727 hold_slack_ns=0.000764
+
 The slice remains open on its cell ceiling (66,395 against 66,000), clock slew at the typical corner (76.7 ps against 60 ps on 35 pins; 73.2 ps in run 016) and IR drop (2.42% and 2.52%, as in run 016).
 The DRC deck ran on 42 of the die's 208 windows, as the command samples them.
 
