@@ -126,4 +126,13 @@ The DRC deck ran on 42 of the die's 208 windows, as the command samples them.
 Not run
 -------
 
-RESULTS_PENDING
+- The top's detailed route (``make droute-pimc_top``, 4 threads, on the global-routed top above) was stopped in its second iteration (7,779 violations after the first, 4,365 at half of the second, 11.5 GB), since beside the filter bank's route (24 GB) and the slice's sign-off run the machine had 1 GB left; the top's ECO rounds need the partitions' routed views in any case, and the top's sign-off figures stand from runs 017 and 018.
+- The register clock tree's branch to the west strip, which the tree builder routes round the filter bank on straight-line estimates, has not been changed; a root for the top's register tree in the south strip, or a tree of its own for each strip, is the next thing to try at the top.
+- The partitions' ECO rounds, and with them the slice's clock repair (35 pins over the clock slew limit) and the filter bank's hold repair on its scan input.
+- ``flow/vt_eco.tcl``'s hold check has not been seen to fail; its guard on a missing extraction was, on a folder with the slice's routed database and no ``6_final.spef``::
+
+     Error: vt_eco.tcl, 20 vt_eco: no /var/cache/pimc/vtbad/6_final.spef; run the level's finishing steps first
+
+- The project's scripts (scan shift, four-state reset, flat timing, clock report, layout checks) on the slice of this run.
+
+CI (``.ci/run`` with an empty HOME) passed on ``2207f72`` in 1,739 s, beside the slice's detailed route.
