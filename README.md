@@ -13,7 +13,7 @@ The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own fin
 Every level was built again from a clean checkout in run 015, with repair margins below the slew and load limits, partition abstracts that block M1 to M6 over the whole die, and a top placement that keeps the top's logic off the far side of the filter bank.
 All three levels route with no router violation.
 The slice and the filter bank have had whole sign-off runs on those databases (run 016): 24 checks pass at each, DRC and LVS among them, and each is open only on listed items: the slice missed setup by 15.0 ps on 15 endpoints, the filter bank hold by 17.6 ps on one scan input, both miss the clock slew limit and the partitions' IR-drop limit, and the slice is 0.6% over its cell ceiling.
-In run 020, on a new machine, the slice was built again and routed once, with its global-route repair aimed 20 ps above the limit and two cells swapped to SLVT on the routed database (`make vt-eco-pimc_slice`, no wire moved): its whole sign-off run meets setup (+7.7 ps) and hold (+0.8 ps) in both modes at every corner, 25 checks pass, DRC and LVS among them, and it stays open on its cell ceiling, clock slew (76.7 ps against 60 ps) and IR drop.
+In run 020, on a new machine, the slice was built again and routed once, with its global-route repair aimed 20 ps above the limit and two cells swapped to SLVT on the routed database (`make vt-eco-pimc_slice`, no wire moved): its whole sign-off run meets setup (+7.7 ps) and hold (+0.8 ps) in both modes at every corner, 24 other checks pass, DRC and LVS among them, the timing check passes alone once the setup row is off the pending list, and the slice stays open on its cell ceiling, clock slew (76.7 ps against 60 ps) and IR drop.
 The top has had a whole sign-off run without DRC (run 017): 23 checks pass, LVS, routing, rtl, equiv, gatesim, bench, coverage and mutants among them, and it is open on setup, slew, port-register skew, IR drop and its partitions' levels.
 Two timing ECO rounds on the routed top (run 017), with a clock branch moved off an 88 µm clock wire and a hold margin of 20 ps, took setup from −331.4 ps on 158 endpoints (run 015) to −194.4 ps on 23, and hold is met at every corner.
 The worst paths, the core reset's fan-out to the alignment logic and the register file's window write data, select and configuration into the slices, all cross between the west and east halves of the top; the filter bank stands between the slices' pin edges from y 63.6 µm to the die's top edge, the top routes only M7, a vertical layer, over it, so those nets go round it through the strip to its south.
