@@ -123,16 +123,38 @@ The timing check alone, made again with the row taken off (``signoff run signoff
 The slice remains open on its cell ceiling (66,395 against 66,000), clock slew at the typical corner (76.7 ps against 60 ps on 35 pins; 73.2 ps in run 016) and IR drop (2.42% and 2.52%, as in run 016).
 The DRC deck ran on 42 of the die's 208 windows, as the command samples them.
 
+The filter bank's sign-off
+--------------------------
+
+The filter bank's global route ran again from the same clock-tree database and configuration (setup +0.5 ps and hold +10.0 ps on global-route parasitics after 384 hold buffers), and its detailed route (7 threads) converged with no violation::
+
+   Number of violations = 19426, 2156, 1297, 31, 1, 1, 0
+   Elapsed time: 2:07:18[h:]min:sec. CPU time: user 49393.84 sys 621.39 (654%). Peak memory: 23203168KB.
+
+It was finished without an ECO round, its views written, and its whole sign-off run made (``signoff run signoff/pimc_fbank.toml -j 12 --record``, 15 minutes)::
+
+   OPEN  slack        30 of 36 items passed, 221 s
+           fail hold/func/SS: -0.017602 ns (at least 0), scan_in[4] to u_analysis.g_bank[1].u_buffer.entry[163]$_DFF_P_/SI; 1 of 22312 endpoints miss, by 0.0176 ns in all
+   OPEN  clocks       8 of 10 items passed, 637 s
+           fail slew/func/TT: 90.663 ps (at most 60), u_synthesis.u_buffer.entry[824]$_DFF_P_/CLK; 166 of 11023 pins over
+   OPEN  ir           0 of 2 items passed, 902 s
+           fail drop/VDD: 1.1566 % (at most 0.5), 8.1 mV at u_polyphase.u_rx_history.u_macro (39.748, 126.432)
+   figures: ... power_mw=49.89 period_ns=1.0501 setup_slack_ns=0.000737 hold_slack_ns=-0.017602 ...
+   SIGNOFF OPEN pimc_fbank (not signed off): 24 passed; open: ir, slack, clocks
+
+The filter bank of this run gives the figures of run 016 again to the tenth of a picosecond (setup +0.7 ps, hold −17.6 ps on the same scan input, clock slew 90.7 ps on 166 pins, IR drop 1.16% and 1.20%): the rebuild from the committed files repeats.
+The hold miss is the scan input's, which the ECO round's hold repair was to take; ``flow/vt_eco.tcl`` takes setup only.
+
 Not run
 -------
 
-- The top's detailed route (``make droute-pimc_top``, 4 threads, on the global-routed top above) was stopped in its second iteration (7,779 violations after the first, 4,365 at half of the second, 11.5 GB), since beside the filter bank's route (24 GB) and the slice's sign-off run the machine had 1 GB left; the top's ECO rounds need the partitions' routed views in any case, and the top's sign-off figures stand from runs 017 and 018.
+- The top's detailed route (``make droute-pimc_top``, 4 threads, on the global-routed top above) was stopped in its second iteration (7,779 violations after the first, 4,365 at half of the second, 11.5 GB), since beside the filter bank's route (24 GB) and the slice's sign-off run the machine had 1 GB left. It was started again once the slice's sign-off run had ended and had not finished when this record was written; the top's ECO rounds, which need the partitions' routed views, and its sign-off run were not made, and the top's sign-off figures stand from runs 017 and 018.
 - The register clock tree's branch to the west strip, which the tree builder routes round the filter bank on straight-line estimates, has not been changed; a root for the top's register tree in the south strip, or a tree of its own for each strip, is the next thing to try at the top.
-- The partitions' ECO rounds, and with them the slice's clock repair (35 pins over the clock slew limit) and the filter bank's hold repair on its scan input.
+- The partitions' ECO rounds, and with them the slice's clock repair (35 pins over the clock slew limit) and the filter bank's hold repair on its scan input (−17.6 ps).
 - ``flow/vt_eco.tcl``'s hold check has not been seen to fail; its guard on a missing extraction was, on a folder with the slice's routed database and no ``6_final.spef``::
 
      Error: vt_eco.tcl, 20 vt_eco: no /var/cache/pimc/vtbad/6_final.spef; run the level's finishing steps first
 
-- The project's scripts (scan shift, four-state reset, flat timing, clock report, layout checks) on the slice of this run.
+- The project's scripts (scan shift, four-state reset, flat timing, clock report, layout checks) on the partitions of this run.
 
 CI (``.ci/run`` with an empty HOME) passed on ``2207f72`` in 1,739 s, beside the slice's detailed route.

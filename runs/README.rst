@@ -416,3 +416,14 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      -
      -
+   * - 020
+     - filter bank
+     - RTL freeze
+     - rebuilt on a new machine, one detailed route (0 violations, 2 h 7 min, 23.2 GB), no ECO round; whole sign-off run (the figures of run 016 again)
+     - +0.7
+     - 0
+     - −17.6
+     - none
+     - 0
+     -
+     - 10,220

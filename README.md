@@ -7,13 +7,14 @@ The base revision targets 952.32 MHz, and a timing ECO on its routed database is
 
 ![pimc_top routed with its two ECO rounds (runs 017 and 018), signal nets only: slices and filter bank as abstracts; the top's own logic west at the channel between slices 0 and 1, south of the filter bank, and in the east strip, and every signal between the west and east halves in the channels beside the filter bank and the strip south of it](doc/images/pimc_top_routed.png)
 
-The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images, copied unchanged: the slice's of run 020, the filter bank's of run 015, the top's of run 018 (its signal routes are those of run 017); `pimc_top_supply.png` is the top's picture with its supply nets, where the M8 and M9 mesh of run 018 covers the die; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
+The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images, copied unchanged: the partitions' of run 020, the top's of run 018 (its signal routes are those of run 017); `pimc_top_supply.png` is the top's picture with its supply nets, where the M8 and M9 mesh of run 018 covers the die; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL is frozen (see below), and every level has been taken from RTL to GDS, with misses.
 Every level was built again from a clean checkout in run 015, with repair margins below the slew and load limits, partition abstracts that block M1 to M6 over the whole die, and a top placement that keeps the top's logic off the far side of the filter bank.
 All three levels route with no router violation.
 The slice and the filter bank have had whole sign-off runs on those databases (run 016): 24 checks pass at each, DRC and LVS among them, and each is open only on listed items: the slice missed setup by 15.0 ps on 15 endpoints, the filter bank hold by 17.6 ps on one scan input, both miss the clock slew limit and the partitions' IR-drop limit, and the slice is 0.6% over its cell ceiling.
 In run 020, on a new machine, the slice was built again and routed once, with its global-route repair aimed 20 ps above the limit and two cells swapped to SLVT on the routed database (`make vt-eco-pimc_slice`, no wire moved): its whole sign-off run meets setup (+7.7 ps) and hold (+0.8 ps) in both modes at every corner, 24 other checks pass, DRC and LVS among them, the timing check passes alone once the setup row is off the pending list, and the slice stays open on its cell ceiling, clock slew (76.7 ps against 60 ps) and IR drop.
+The filter bank, rebuilt and routed once in the same run, gave the figures of run 016 again in its whole sign-off run (24 checks pass; open on hold, −17.6 ps on one scan input, clock slew and IR drop).
 The top has had a whole sign-off run without DRC (run 017): 23 checks pass, LVS, routing, rtl, equiv, gatesim, bench, coverage and mutants among them, and it is open on setup, slew, port-register skew, IR drop and its partitions' levels.
 Two timing ECO rounds on the routed top (run 017), with a clock branch moved off an 88 µm clock wire and a hold margin of 20 ps, took setup from −331.4 ps on 158 endpoints (run 015) to −194.4 ps on 23, and hold is met at every corner.
 The worst paths, the core reset's fan-out to the alignment logic and the register file's window write data, select and configuration into the slices, all cross between the west and east halves of the top; the filter bank stands between the slices' pin edges from y 63.6 µm to the die's top edge, the top routes only M7, a vertical layer, over it, so those nets go round it through the strip to its south.
@@ -22,7 +23,7 @@ Flat timing across the hierarchy misses setup by 204.8 ps on the window write da
 Those nets reach the slices with edges up to 1.95 ns, which the views did not limit until the top's SDC set the kit's 320 ps for the whole design.
 A denser supply mesh at the top (a pair of 1.9 µm M8 and M9 straps every 5.4 µm) and a checkerboard of bump pads took the top's static IR drop from 11.1% to 2.22% on VDD and 2.39% on VSS against 2.0% (run 018); most of what is left lies on the partitions' own M6 straps.
 The top's whole sign-off run on that database was stopped with its machine while the DRC deck ran (run 018), so the top's DRC has not yet run to its end on this floorplan.
-The build folders of runs 018 and 019 were lost with their machines. In run 020 the top's repair at global route sized cells on global-route parasitics, which see the detour, and took the global-routed top from −438.3 ps to −157.6 ps with propagated clocks; what is left is the core reset's path, whose launch is clocked 217 ps after its capture because the register clock tree's branch to the west strip goes round the filter bank too. The top's detailed route of run 020 was stopped for memory beside the filter bank's, so the top's sign-off figures above stand from runs 017 and 018.
+The build folders of runs 018 and 019 were lost with their machines. In run 020 the top's repair at global route sized cells on global-route parasitics, which see the detour, and took the global-routed top from −438.3 ps to −157.6 ps with propagated clocks; what is left is the core reset's path, whose launch is clocked 217 ps after its capture because the register clock tree's branch to the west strip goes round the filter bank too. The top's detailed route of run 020 was stopped for memory beside the filter bank's and started again later; the top has not been routed, repaired and signed off on this machine, so its sign-off figures above stand from runs 017 and 018.
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
@@ -39,8 +40,8 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner, sign-off: slice +7.7 ps (run 020, after two threshold swaps on the routed slice; −15.0 ps on 15 endpoints in run 016), filter bank +0.7 ps (run 016), top −196.3 ps (23 endpoints) after two ECO rounds and the new supply mesh (run 018; −194.4 ps in run 017, −306.0 ps after run 016's round, −331.4 ps without a round in run 015) (**misses**); flat across the hierarchy −204.8 ps, on the window write data into the slices (run 018); top on global-route parasitics after sizing at global route −157.6 ps (run 020, not a sign-off figure) | runs 015 to 020 |
-| hold at every corner | no violation | slice +0.8 ps (run 020); filter bank −17.6 ps on one scan input (run 016); top met at every corner (runs 017, 018); flat across the hierarchy −16.1 ps inside slice 0 at the fast corner (run 018) (**misses**) | runs 016 to 020 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner, sign-off: slice +7.7 ps (run 020, after two threshold swaps on the routed slice; −15.0 ps on 15 endpoints in run 016), filter bank +0.7 ps (runs 016 and 020), top −196.3 ps (23 endpoints) after two ECO rounds and the new supply mesh (run 018; −194.4 ps in run 017, −306.0 ps after run 016's round, −331.4 ps without a round in run 015) (**misses**); flat across the hierarchy −204.8 ps, on the window write data into the slices (run 018); top on global-route parasitics after sizing at global route −157.6 ps (run 020, not a sign-off figure) | runs 015 to 020 |
+| hold at every corner | no violation | slice +0.8 ps (run 020); filter bank −17.6 ps on one scan input (runs 016 and 020); top met at every corner (runs 017, 018); flat across the hierarchy −16.1 ps inside slice 0 at the fast corner (run 018) (**misses**) | runs 016 to 020 |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | not started | |
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
 | update of a subband | at most 96 cycles | 91 cycles (`FIGURE update_cycles`) | `test=workload` |
