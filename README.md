@@ -66,7 +66,7 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 
 Time of a full rebuild (`make signoff`), from the stage times of runs 012 and 013 on this 15-core, 47 GB machine, not measured as one run: the slice's stages took 107 minutes in all (75 in detailed routing), the filter bank's 134 (103), the top's 84, and each partition's views 6; the partitions' detailed routes need about 22 to 24 GB each and run one after the other, so the rebuild to the top's GDS takes about 5 h 20 min, and the three sign-off runs about 30 minutes more side by side.
 In run 015, on a machine shared with the filter bank's global route, the top's placements and a CI trial, the slice's detailed route took 2 h 21 min.
-In run 020, on a new machine of the same size, the partitions' synthesis to clock tree took 43 minutes side by side, the slice's global route with its repair 25 minutes and its detailed route 1 h 49 min (24.0 GB), its finishing steps 12 minutes, its views 6 and its whole sign-off run 35 minutes on 6 cores; with the ECO rounds off in the partitions' routes, each partition is routed in detail once.
+In run 020, on a new machine of the same size, the partitions' synthesis to clock tree took 43 minutes side by side, the slice's global route with its repair 25 minutes and its detailed route 1 h 49 min (24.0 GB), its finishing steps 12 minutes, its views 6 and its whole sign-off run 35 minutes on 6 cores, and the filter bank's detailed route 2 h 7 min (23.2 GB) and its whole sign-off run 15 minutes on 12 cores; with the ECO rounds off in the partitions' routes, each partition is routed in detail once.
 The top's two ECO rounds, each with a full detailed route, add 64 and 67 minutes on 8 threads (run 017), and the top's sign-off run without DRC took 47 minutes on 8 cores; its DRC would take about 31 core-hours.
 
 ## Layout of the repository
