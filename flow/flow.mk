@@ -125,3 +125,13 @@ $(addprefix vt-eco-,$(LEVELS)): vt-eco-%:
 	test -f $(call results,$*)/6_final.spef
 	$(call orfs,$*) run RUN_SCRIPT=flow/vt_eco.tcl RUN_LOG_NAME_STEM=vt_eco
 	$(call orfs,$*) do-finish do-gds
+
+# hold buffers on the few endpoints of a routed level that miss hold (flow/hold_eco.tcl),
+# with only their nets routed again, then the flow's fill and finishing steps from the
+# mended database
+.PHONY: $(addprefix hold-eco-,$(LEVELS))
+$(addprefix hold-eco-,$(LEVELS)): hold-eco-%:
+	test -f $(call results,$*)/6_final.spef
+	$(call orfs,$*) run RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco
+	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
+	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
