@@ -4,18 +4,21 @@
 # the filter bank a round with a margin of 25 ps put in 6,860 buffers (+7.3% of area) and
 # still left its worst endpoint, a scan input's flop, where it was (-14.24 ps, RSZ-0064,
 # run 021). This script mends only the endpoints that miss hold itself: each gets one
-# delay cell ahead of its pin, sized up until the endpoint reaches the margin, and only the
-# nets that the new cells touch are routed again; the other wires stay as they are.
+# delay cell ahead of its pin, the fastest that brings the endpoint to the margin without a
+# setup miss, and only the nets that the new cells touch are routed again; the other wires
+# stay as they are (the detailed router still works through the whole block).
 #
 #   HOLD_ECO_MARGIN     hold slack to reach at each endpoint, in ps (default 10)
 #   HOLD_ECO_MAX        the most endpoints to mend; more than this stops the script
 #                       (default 20), since that is a job for the flow's repair
-#   HOLD_ECO_CELLS      delay cells to try, weakest first (default the kit's HB1 to HB4)
+#   HOLD_ECO_CELLS      delay cells to try, fastest first (default the kit's HB1 to HB4, each
+#                       in SLVT, then RVT)
 #
 # Decisions are made on the extracted parasitics of the level's final report
 # (6_final.spef), with the new nets estimated from placement. It reads the routed
 # database ahead of fill (5_2_route.odb), keeps a copy of it as 5_2_route.pre_hold.odb
-# and writes the mended database in its place, so that the flow's fill, final report and
+# and writes the mended database in its place (HOLD_ECO_DRY_RUN = 1 stops before the
+# route and writes nothing), so that the flow's fill, final report and
 # GDS follow from it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -28,7 +31,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 10}]
 set max_fix [expr {[info exists ::env(HOLD_ECO_MAX)] ? $::env(HOLD_ECO_MAX) : 20}]
 set cells [expr {[info exists ::env(HOLD_ECO_CELLS)] ? $::env(HOLD_ECO_CELLS) :
-  "HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"}]
+  "HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_R
+   HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R"}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,6 +42,9 @@ proc ps {value} { return [expr {[sta::time_sta_ui $value]}] }
 proc hold_slack {pin} {
   # a pin's properties come in the user's time unit (ps) already
   return [get_property $pin slack_min]
+}
+proc setup_slack {pin} {
+  return [get_property $pin slack_max]
 }
 proc db_inst {block name} {
   set inst [$block findInst $name]
@@ -66,9 +73,6 @@ if {[llength $endpoints] == 0} {
   exit 0
 }
 
-# keep the routed database as it was
-file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.pre_hold.odb
-
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 
@@ -85,6 +89,7 @@ foreach pin $endpoints {
   incr index
   set buffer_name holdeco_$index
   set start [hold_slack $pin]
+  set setup_start [setup_slack $pin]
   # with one load pin the command takes the net from it (RSZ-0069) and may append a
   # number to the names given, so the new cell is found as the one instance added
   set count [llength [$block getInsts]]
@@ -102,18 +107,29 @@ foreach pin $endpoints {
     error "hold_eco: no buffer was inserted ahead of $pin_name"
   }
   set buffer_name [$buffer getName]
-  # the next delay cell up while the endpoint stays below the margin
+  # the first delay cell, fastest first, that brings the endpoint to the hold margin and
+  # leaves its setup slack at or above zero: on the filter bank an HB4 in RVT, chosen on
+  # hold alone, met hold and then missed setup by 31 ps at sign-off on the same scan
+  # input, whose input budget leaves little (run 021)
+  set chosen ""
   foreach cell $cells {
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { error "hold_eco: no cell $cell" }
     if {[[$buffer getMaster] getName] ne $cell} { $buffer swapMaster $master }
     set slack [hold_slack $pin]
-    if {$slack >= $margin} break
+    set setup [setup_slack $pin]
+    puts [format "hold_eco:   %s: hold %.2f ps, setup %.2f ps" $cell $slack $setup]
+    if {$slack >= $margin && $setup >= 0} {
+      set chosen $cell
+      break
+    }
   }
   lappend added $buffer
-  puts [format "hold_eco: %s (%s) ahead of %s: hold %.2f -> %.2f ps" $buffer_name \
-    [[$buffer getMaster] getName] $pin_name $start $slack]
-  if {$slack < 0} { error "hold_eco: $pin_name still misses hold with [lindex $cells end]" }
+  if {$chosen eq ""} {
+    error "hold_eco: no cell of \"$cells\" brings $pin_name to $margin ps of hold with setup at or above zero"
+  }
+  puts [format "hold_eco: %s (%s) ahead of %s: hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" $buffer_name \
+    $chosen $pin_name $start $slack $setup_start $setup]
 }
 
 # only the new cells move into place
@@ -131,6 +147,12 @@ foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [$inst getLocation]} {
     error "hold_eco: [$inst getName] moved in legalisation"
   }
+}
+
+# HOLD_ECO_DRY_RUN = 1 stops here, with nothing written
+if {[info exists ::env(HOLD_ECO_DRY_RUN)] && $::env(HOLD_ECO_DRY_RUN)} {
+  puts "hold_eco: dry run, stopped before routing; nothing written"
+  exit 0
 }
 
 # the nets on the new cells lose their wires and are routed again, globally and in detail
@@ -167,4 +189,6 @@ if {$violations > 0} { error "hold_eco: $violations routing violations left (see
 set setup_after [ps [sta::worst_slack_cmd max]]
 set hold_after [ps [sta::worst_slack_cmd min]]
 puts [format "hold_eco: after (new nets estimated): setup %.2f ps, hold %.2f ps" $setup_after $hold_after]
+# keep the routed database as it was
+file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.pre_hold.odb
 write_db $::env(RESULTS_DIR)/5_2_route.odb
