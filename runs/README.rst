@@ -427,3 +427,36 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - 0
      -
      - 10,220
+   * - 021
+     - top
+     - RTL freeze
+     - detailed route on the global route of run 020 (0 violations, 50 min), one ECO round of two; whole sign-off run with DRC (DRC passes on the 308 windows drawn, LVS passes; open on setup, hold, slew, port-register skew, IR drop, levels)
+     - −132.6
+     - −4,845
+     - −113.8
+     - none
+     - 0
+     -
+     - 3,661.1
+   * - 021
+     - filter bank
+     - RTL freeze
+     - one delay cell on each of two scan inputs' flops on the routed database, only their nets routed again (``make hold-eco-pimc_fbank``, 0 violations, 1 h 20 min), then three threshold swaps (``make vt-eco-pimc_fbank``); whole sign-off run (setup and hold met; open on clock slew, IR drop)
+     - +7.4
+     - 0
+     - +3.8
+     - none
+     - 0
+     -
+     - 10,220
+   * - 021
+     - slice
+     - RTL freeze
+     - whole sign-off run again on the database of run 020 (open on size, clock slew, IR drop)
+     - +7.7
+     - 0
+     - +0.8
+     - none
+     - 0
+     -
+     - 9,779.9

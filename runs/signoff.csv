@@ -3,18 +3,18 @@ pimc_fbank,bench_cycles,27400
 pimc_fbank,bench_refresh_cycles,384
 pimc_fbank,bench_sample_cycles,3
 pimc_fbank,bench_update_cycles,91
-pimc_fbank,cell_area_um2,10219.7
+pimc_fbank,cell_area_um2,10219.9
 pimc_fbank,core_area_um2,19417.1
 pimc_fbank,die_area_um2,20131.1
 pimc_fbank,excepted_endpoints,0
 pimc_fbank,exceptions,2
-pimc_fbank,hold_slack_ns,-0.017602
+pimc_fbank,hold_slack_ns,0.003759
 pimc_fbank,period_ns,1.05006
-pimc_fbank,power_mw,49.8901
-pimc_fbank,setup_slack_ns,0.000737
+pimc_fbank,power_mw,49.8914
+pimc_fbank,setup_slack_ns,0.007423
 pimc_fbank,synth_cells,62580
 pimc_fbank,timed_endpoints,45542
-pimc_fbank,wire_length_um,444121
+pimc_fbank,wire_length_um,444149
 pimc_slice,bench_cycles,27400
 pimc_slice,bench_refresh_cycles,384
 pimc_slice,bench_sample_cycles,3
@@ -35,16 +35,16 @@ pimc_top,bench_cycles,27400
 pimc_top,bench_refresh_cycles,384
 pimc_top,bench_sample_cycles,3
 pimc_top,bench_update_cycles,91
-pimc_top,cell_area_um2,3640.99
+pimc_top,cell_area_um2,3661.13
 pimc_top,core_area_um2,149706
 pimc_top,die_area_um2,151417
 pimc_top,excepted_endpoints,348
 pimc_top,exceptions,6
-pimc_top,hold_slack_ns,0.005102
+pimc_top,hold_slack_ns,-0.113842
 pimc_top,max_delays_ns,11.0501
 pimc_top,period_ns,1.05006
-pimc_top,power_mw,284.438
-pimc_top,setup_slack_ns,-0.194439
+pimc_top,power_mw,284.71
+pimc_top,setup_slack_ns,-0.132585
 pimc_top,synth_cells,22119
 pimc_top,timed_endpoints,13300
-pimc_top,wire_length_um,250898
+pimc_top,wire_length_um,262272

@@ -5,9 +5,9 @@ The top forms the third-order basis x·|x|² from the transmit stream and shifts
 The design is a hardened top (`pimc_top`) with four placements of the hardened RLS slice (`pimc_slice`) and one hardened filter bank (`pimc_fbank`), and 20 SRAM macros.
 The base revision targets 952.32 MHz, and a timing ECO on its routed database is to raise it to 983.04 MHz.
 
-![pimc_top routed with its two ECO rounds (runs 017 and 018), signal nets only: slices and filter bank as abstracts; the top's own logic west at the channel between slices 0 and 1, south of the filter bank, and in the east strip, and every signal between the west and east halves in the channels beside the filter bank and the strip south of it](doc/images/pimc_top_routed.png)
+![pimc_top routed with one ECO round (run 021), the flow's final-report picture: slices and filter bank as abstracts; the top's own logic west at the channel between slices 0 and 1, south of the filter bank, and in the east strip, and every signal between the west and east halves in the channels beside the filter bank and the strip south of it](doc/images/pimc_top_routed.png)
 
-The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images, copied unchanged: the partitions' of run 020, the top's of run 018 (its signal routes are those of run 017); `pimc_top_supply.png` is the top's picture with its supply nets, where the M8 and M9 mesh of run 018 covers the die; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
+The routed pictures in `doc/images/` (`LEVEL_routed.png`) are the flow's own final-report images, copied unchanged: the partitions' of run 020, the top's of run 021; `pimc_top_supply.png` is the top's picture with its supply nets, where the M8 and M9 mesh of run 018 covers the die; the clock-tree pictures (`LEVEL_cts.png`) come from `scripts/layout_picture.py`.
 
 **Status: not signed off.** The RTL is frozen (see below), and every level has been taken from RTL to GDS, with misses.
 Every level was built again from a clean checkout in run 015, with repair margins below the slew and load limits, partition abstracts that block M1 to M6 over the whole die, and a top placement that keeps the top's logic off the far side of the filter bank.
@@ -15,15 +15,16 @@ All three levels route with no router violation.
 The slice and the filter bank have had whole sign-off runs on those databases (run 016): 24 checks pass at each, DRC and LVS among them, and each is open only on listed items: the slice missed setup by 15.0 ps on 15 endpoints, the filter bank hold by 17.6 ps on one scan input, both miss the clock slew limit and the partitions' IR-drop limit, and the slice is 0.6% over its cell ceiling.
 In run 020, on a new machine, the slice was built again and routed once, with its global-route repair aimed 20 ps above the limit and two cells swapped to SLVT on the routed database (`make vt-eco-pimc_slice`, no wire moved): its whole sign-off run meets setup (+7.7 ps) and hold (+0.8 ps) in both modes at every corner, 24 other checks pass, DRC and LVS among them, the timing check passes alone once the setup row is off the pending list, and the slice stays open on its cell ceiling, clock slew (76.7 ps against 60 ps) and IR drop.
 The filter bank, rebuilt and routed once in the same run, gave the figures of run 016 again in its whole sign-off run (24 checks pass; open on hold, −17.6 ps on one scan input, clock slew and IR drop).
-The top has had a whole sign-off run without DRC (run 017): 23 checks pass, LVS, routing, rtl, equiv, gatesim, bench, coverage and mutants among them, and it is open on setup, slew, port-register skew, IR drop and its partitions' levels.
+The top's whole sign-off run of run 021, DRC included, passes 23 checks, DRC (on the 308 of the die's 1,536 windows that the command draws), LVS, routing, rtl, equiv, gatesim, bench, coverage and mutants among them, and is open on setup, hold, slew, port-register skew, IR drop and its partitions' levels.
 Two timing ECO rounds on the routed top (run 017), with a clock branch moved off an 88 µm clock wire and a hold margin of 20 ps, took setup from −331.4 ps on 158 endpoints (run 015) to −194.4 ps on 23, and hold is met at every corner.
 The worst paths, the core reset's fan-out to the alignment logic and the register file's window write data, select and configuration into the slices, all cross between the west and east halves of the top; the filter bank stands between the slices' pin edges from y 63.6 µm to the die's top edge, the top routes only M7, a vertical layer, over it, so those nets go round it through the strip to its south.
 Two third ECO rounds did not answer this (run 018): one with the kit's 320 ps transition limit made setup worse by 1.2 ns, and one with sizing alone read −52.4 ps on global-route parasitics but could not be routed clean in the time given; the cause is the floorplan, not the repair.
 Flat timing across the hierarchy misses setup by 204.8 ps on the window write data into the slices, whose views time the same paths with positive slack, and hold by 16.1 ps inside slice 0 (run 018).
 Those nets reach the slices with edges up to 1.95 ns, which the views did not limit until the top's SDC set the kit's 320 ps for the whole design.
 A denser supply mesh at the top (a pair of 1.9 µm M8 and M9 straps every 5.4 µm) and a checkerboard of bump pads took the top's static IR drop from 11.1% to 2.22% on VDD and 2.39% on VSS against 2.0% (run 018); most of what is left lies on the partitions' own M6 straps.
-The top's whole sign-off run on that database was stopped with its machine while the DRC deck ran (run 018), so the top's DRC has not yet run to its end on this floorplan.
-The build folders of runs 018 and 019 were lost with their machines. In run 020 the top's repair at global route sized cells on global-route parasitics, which see the detour, and took the global-routed top from −438.3 ps to −157.6 ps with propagated clocks; what is left is the core reset's path, whose launch is clocked 217 ps after its capture because the register clock tree's branch to the west strip goes round the filter bank too. The top's detailed route of run 020 was stopped for memory beside the filter bank's and started again later; the top has not been routed, repaired and signed off on this machine, so its sign-off figures above stand from runs 017 and 018.
+The build folders of runs 018 and 019 were lost with their machines. In run 020 the top's repair at global route sized cells on global-route parasitics, which see the detour, and took the global-routed top from −438.3 ps to −157.6 ps with propagated clocks.
+In run 021 the top was routed in detail on that global route (0 violations) and given one ECO round of the two that its configuration asks for: at sign-off it misses setup by 132.6 ps on 99 endpoints, hold by 113.8 ps on 104, and output hold on the scan outputs by 36.9 ps. Both misses come from the register clock tree: its root stands in the east channel, and its west branch goes round the south end of the filter bank (196 ps between two trunk buffers), so the west strip's registers are clocked about 240 ps after the east strip's; the round's hold repair ran before that branch's new clock buffer had an extracted wire. A second round was started on a copy of the top (see run 021's record).
+The filter bank's hold miss on one scan input was mended on its routed database in run 021 (`make hold-eco-pimc_fbank`, one delay cell, only its nets routed again, then `make vt-eco-pimc_fbank`, which swapped that cell and two wire buffers to SLVT): its whole sign-off run meets setup (+7.4 ps) and hold (+3.8 ps) in both modes at every corner and is open only on clock slew and IR drop; the slice's whole run was made again and is open only on its cell ceiling, clock slew and IR drop.
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
@@ -40,8 +41,8 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner, sign-off: slice +7.7 ps (run 020, after two threshold swaps on the routed slice; −15.0 ps on 15 endpoints in run 016), filter bank +0.7 ps (runs 016 and 020), top −196.3 ps (23 endpoints) after two ECO rounds and the new supply mesh (run 018; −194.4 ps in run 017, −306.0 ps after run 016's round, −331.4 ps without a round in run 015) (**misses**); flat across the hierarchy −204.8 ps, on the window write data into the slices (run 018); top on global-route parasitics after sizing at global route −157.6 ps (run 020, not a sign-off figure) | runs 015 to 020 |
-| hold at every corner | no violation | slice +0.8 ps (run 020); filter bank −17.6 ps on one scan input (runs 016 and 020); top met at every corner (runs 017, 018); flat across the hierarchy −16.1 ps inside slice 0 at the fast corner (run 018) (**misses**) | runs 016 to 020 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), slack at least 0 at sign-off | routed, extracted, slow corner, sign-off: slice +7.7 ps (run 020, after two threshold swaps on the routed slice; −15.0 ps on 15 endpoints in run 016), filter bank +7.4 ps (run 021, after one delay cell on a scan input and three threshold swaps on the routed database; +0.7 ps in runs 016 and 020), top −132.6 ps (99 endpoints) after the sizing at global route of run 020 and one ECO round (run 021; −196.3 ps after two rounds in run 018, −194.4 ps in run 017, −331.4 ps without a round in run 015) (**misses**); flat across the hierarchy −224.1 ps, on the window write data into slice 2 (run 021; −204.8 ps in run 018); top on global-route parasitics after sizing at global route −157.6 ps (run 020, not a sign-off figure) | runs 015 to 021 |
+| hold at every corner | no violation | slice +0.8 ps (run 020); filter bank +3.8 ps (run 021; −17.6 ps on one scan input in runs 016 and 020); top −113.8 ps on 104 endpoints and −36.9 ps on the scan outputs after one ECO round (run 021; met at every corner after two rounds in runs 017 and 018); flat across the hierarchy −89.6 ps at the fast corner, on slice 1's read data into the top and the filter bank's data into slice 0 (run 021; −16.1 ps in run 018) (**misses**) | runs 016 to 021 |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | not started | |
 | stream throughput | one sample in 3 cycles | 3.00 cycles (`FIGURE sample_cycles`) | `test=workload` |
 | update of a subband | at most 96 cycles | 91 cycles (`FIGURE update_cycles`) | `test=workload` |
@@ -55,19 +56,20 @@ Slack is at the slow corner with 5% OCV and 30 ps uncertainty; before the clock 
 | utilization | 54% slice, 52% filter bank at the start | 53.9%, 51.9% at the floorplan; slice 56.2% routed | runs 009, 014 |
 | outline | 1.5 : 1, channels at most 12 µm | top 476.064 × 318.06 µm (1.497 : 1), channels 9.996 and 10.368 µm; slice 127.44 × 152.82 µm | runs 010, 014 |
 | PLL keep-out | 40 × 40 µm, no cells, no M1 to M7 | placement blockage and routing obstructions in place, `check-layout` passes on the routed top | run 014 |
-| SLVT share | at most 32% of cells at every level | routed: slice 18.9%, filter bank 9.2% (run 014), top 6.1% (run 018) | runs 014, 018 |
-| scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 8 of 8 chains at the slice, 12 of 12 at the filter bank (run 016) and 52 of 52 at the top with its two ECO rounds (run 017; the netlist of run 018 is the same) | run 016, `make scan-sim` |
+| SLVT share | at most 32% of cells at every level | routed: slice 19.2%, filter bank 9.3%, top 7.0% (`make check-layout-LEVEL`, run 021) | run 021 |
+| scan chains | about 1,000 flops at most | slice 8 of 813 or 814, filter bank 12 of 918 or 919, top 8 (85 on `apb_clk`, 373 or 374 on `clk`); shift simulation on the routed netlists passes 8 of 8 chains at the slice, 12 of 12 at the filter bank and 52 of 52 at the top with its partitions (run 021) | `make scan-sim`, run 021 |
 | four-state reset | no control output unknown after reset | passes, 656 cycles, 200 outputs, 6 APB transfers (run 017) | `make xprop-sim` |
-| clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 91.4 ps, 315.7 ps; filter bank 94.4 ps, 425.1 ps (run 016); top 208.3 ps, 870.6 ps, with the partitions' registers at a mean of 663 to 832 ps against the top's 778 ps (run 018) (**miss**) | runs 016 to 018 |
-| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015); top 225 slew violators up to 1.948 ns, most of them partition input pins on the window write data and configuration, which the views left unlimited until the top's SDC set the kit's 320 ps for the design, and the top's own cells on the core reset's fan-out, no load violator (**miss**, run 018); clock slew: slice 73.2 ps, filter bank 90.7 ps (**misses**, run 016), top passes (run 017), against 60 ps | runs 015, 016, 017 |
-| static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20% (run 016), top 2.39% with the partitions' own power drawn at their pins, after a denser M8 and M9 mesh and a checkerboard of bump pads (run 018; 11.08% in run 017) (**misses**) | runs 016 to 018 |
-| DRC, LVS | clean | slice and filter bank: 0 DRC violations, LVS (metal and vias traced to cell pins) passes (run 016); top: LVS and the routing rules pass on the top of run 017, DRC not run to its end on the rebuilt top: run 018's run was stopped with its machine (**open**; run 014's unfinished run on the previous top held 22,360 markers, mostly via enclosures) | runs 014, 016 to 018 |
-| power | recorded | slice 54.5 mW, filter bank 49.9 mW on the workload (run 016); top 284.4 mW with its partitions (run 017) | runs 016, 017 |
+| clock trees | project targets: skew at most 150 ps, insertion at most 525 ps (partitions) and 1,050 ps (top) | routed, slow: slice 91.4 ps, 315.7 ps; filter bank 94.4 ps, 425.1 ps (run 016); top 269.8 ps, 981.5 ps, with the partitions' registers at a mean of 657 to 841 ps against the top's 878 ps (run 021; 208.3 ps in run 018) (**miss**) | runs 016 to 021 |
+| clock and signal slew | Liberty's and the SDC's limits | signal slew and load: slice and filter bank pass (run 015); top 166 slew violators up to 1.298 ns, most of them partition input pins on the window write data and configuration (**miss**, run 021; 225 up to 1.948 ns in run 018), no load violator; clock slew: slice 73.2 ps, filter bank 90.7 ps (**misses**, run 016), top passes (run 017), against 60 ps | runs 015, 016, 017 |
+| static IR drop | 0.5% per partition, 2.0% at the top | slice 2.52%, filter bank 1.20% (run 016), top 2.39% with the partitions' own power drawn at their pins, after a denser M8 and M9 mesh and a checkerboard of bump pads (runs 018 and 021; 11.08% in run 017) (**misses**) | runs 016 to 021 |
+| DRC, LVS | clean | slice and filter bank: DRC passes on the windows that the command draws (42 of 208 at the filter bank), LVS (metal and vias traced to cell pins) passes (runs 016, 020 and 021); top: DRC passes on the 308 of the die's 1,536 windows that the command draws, LVS and the routing rules pass (run 021) | runs 016, 020, 021 |
+| power | recorded | slice 54.5 mW, filter bank 49.9 mW on the workload (runs 016 and 021); top 284.7 mW with its partitions (run 021; 284.4 mW in run 017) | runs 016, 017 |
 
 Time of a full rebuild (`make signoff`), from the stage times of runs 012 and 013 on this 15-core, 47 GB machine, not measured as one run: the slice's stages took 107 minutes in all (75 in detailed routing), the filter bank's 134 (103), the top's 84, and each partition's views 6; the partitions' detailed routes need about 22 to 24 GB each and run one after the other, so the rebuild to the top's GDS takes about 5 h 20 min, and the three sign-off runs about 30 minutes more side by side.
 In run 015, on a machine shared with the filter bank's global route, the top's placements and a CI trial, the slice's detailed route took 2 h 21 min.
 In run 020, on a new machine of the same size, the partitions' synthesis to clock tree took 43 minutes side by side, the slice's global route with its repair 25 minutes and its detailed route 1 h 49 min (24.0 GB), its finishing steps 12 minutes, its views 6 and its whole sign-off run 35 minutes on 6 cores, and the filter bank's detailed route 2 h 7 min (23.2 GB) and its whole sign-off run 15 minutes on 12 cores; with the ECO rounds off in the partitions' routes, each partition is routed in detail once.
-The top's two ECO rounds, each with a full detailed route, add 64 and 67 minutes on 8 threads (run 017), and the top's sign-off run without DRC took 47 minutes on 8 cores; its DRC would take about 31 core-hours.
+The top's two ECO rounds, each with a full detailed route, add 64 and 67 minutes on 8 threads (run 017).
+In run 021 the top's detailed route took 50 minutes on 8 threads (13.0 GB), its first ECO round with fill, final report and GDS 58 minutes on 8 threads, and its whole sign-off run 1 h 29 min at 14 jobs, of which DRC's 308 windows took about 50 minutes and LVS 49; the filter bank's hold ECO (`make hold-eco-pimc_fbank`) took 1 h 20 min in its detailed route (23.6 GB), and its whole sign-off run 15 minutes at 10 jobs.
 
 ## Layout of the repository
 
@@ -99,8 +101,12 @@ make cases             # regenerates tests/cases and fails if they differ from t
 make place-pimc_slice  # one level through placement (synth-, floorplan-, place-, cts-, route-, final-)
 make grt-pimc_slice    # through global route; the partitions' detailed routes run one at a time (about 22 GB each)
 make eco-pimc_slice    # the timing ECO (ECO_ROUNDS in the level's configuration), fill and GDS again from the routed database
+make vt-eco-pimc_slice # threshold swaps on the worst setup paths of the routed level, no wire moved, then fill and GDS again
+make hold-eco-pimc_fbank  # one delay cell ahead of each endpoint below zero hold, only its nets routed again, then fill and GDS
 make views-pimc_slice  # the partition's views for the top (VIEW_SOURCE=4_cts for views before routing)
 make signoff           # every level from its sources to GDS, signoff run on each, then the scripts below
+                       # (it does not call vt-eco or hold-eco: the signed-off slice had make vt-eco-pimc_slice,
+                       # the filter bank make hold-eco-pimc_fbank then make vt-eco-pimc_fbank, runs 020 and 021)
 make scan-sim          # scan shift through every chain of every level
 make xprop-sim         # four-state reset simulation of the RTL in Icarus
 make flat-sta          # flat timing of the top with every level's netlist and parasitics
