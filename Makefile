@@ -48,7 +48,7 @@ check-floorplan-pimc_slice: ci-place
 views: $(addprefix views-,pimc_slice pimc_fbank)
 
 # every level from its sources to sign-off
-$(addprefix signoff-,$(LEVELS)): signoff-%: final-%
+$(addprefix signoff-,$(LEVELS)): signoff-%: closed-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$*
 
 # The scripts run in a second make, which reads the routed netlists that the levels'

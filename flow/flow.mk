@@ -70,10 +70,20 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
 	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# A level's own ECOs on its routed database, after the flow's finishing steps and in the
+# order that its signed-off database had them (the slice: run 020; the filter bank: run
+# 021); each ends with the flow's finishing steps again. The top's ECO rounds run inside
+# its route (ECO_ROUNDS in its configuration).
+POST_ROUTE_ECO_pimc_slice ?= vt-eco-pimc_slice
+POST_ROUTE_ECO_pimc_fbank ?= hold-eco-pimc_fbank vt-eco-pimc_fbank
+.PHONY: $(addprefix closed-,$(LEVELS))
+$(addprefix closed-,$(LEVELS)): closed-%: final-%
+	$(foreach step,$(POST_ROUTE_ECO_$*),$(MAKE) --no-print-directory $(step) &&) true
+
 # partition views for the top: timing one session a corner, then the layout, netlist and
-# parasitics as routed. VIEW_SOURCE = 4_cts gives timing views and abstracts from the
-# clock-tree database, so that the top can start before its partitions are routed.
-view_stage = $(if $(filter 4_cts,$(VIEW_SOURCE)),cts,final)
+# parasitics as routed and mended. VIEW_SOURCE = 4_cts gives timing views and abstracts from
+# the clock-tree database, so that the top can start before its partitions are routed.
+view_stage = $(if $(filter 4_cts,$(VIEW_SOURCE)),cts,closed)
 
 $(addprefix views-,$(PARTITIONS)): views-%: $(view_stage)-%
 	mkdir -p $(FLOW_BUILD)/$*/views

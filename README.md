@@ -104,9 +104,10 @@ make eco-pimc_slice    # the timing ECO (ECO_ROUNDS in the level's configuration
 make vt-eco-pimc_slice # threshold swaps on the worst setup paths of the routed level, no wire moved, then fill and GDS again
 make hold-eco-pimc_fbank  # one delay cell ahead of each endpoint below zero hold, only its nets routed again, then fill and GDS
 make views-pimc_slice  # the partition's views for the top (VIEW_SOURCE=4_cts for views before routing)
+make closed-pimc_fbank # a level to GDS with its own ECOs after routing, in the order that its signed-off
+                       # database had them (slice: vt-eco; filter bank: hold-eco, then vt-eco); views and
+                       # signoff- targets start from it
 make signoff           # every level from its sources to GDS, signoff run on each, then the scripts below
-                       # (it does not call vt-eco or hold-eco: the signed-off slice had make vt-eco-pimc_slice,
-                       # the filter bank make hold-eco-pimc_fbank then make vt-eco-pimc_fbank, runs 020 and 021)
 make scan-sim          # scan shift through every chain of every level
 make xprop-sim         # four-state reset simulation of the RTL in Icarus
 make flat-sta          # flat timing of the top with every level's netlist and parasitics
