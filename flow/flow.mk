@@ -145,3 +145,10 @@ $(addprefix hold-eco-,$(LEVELS)): hold-eco-%:
 	$(call orfs,$*) run RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco
 	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
 	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# timing of the final top on global-route parasitics, as routed and with the register
+# clock tree's root moved (flow/clock_root_probe.tcl); it writes no database
+.PHONY: clock-root-probe-pimc_top
+clock-root-probe-pimc_top:
+	test -f $(call results,pimc_top)/6_final.odb
+	$(call orfs,pimc_top) run RUN_SCRIPT=flow/clock_root_probe.tcl RUN_LOG_NAME_STEM=clock_root_probe

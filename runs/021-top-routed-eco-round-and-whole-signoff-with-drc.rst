@@ -240,6 +240,25 @@ The round's hold figure before its repair (-113.84 ps) equals sign-off's for rou
 Its setup figure (-185.4 ps) differs from sign-off's -132.6 ps on the same database; the flow's session leaves the scan enable free, where sign-off's functional mode holds it at zero, but the path behind the flow's figure was not read.
 At the time of this record its detailed route was in its second iteration (4,364 violations at 60%), and the round's result had not been signed off; it lives only in that copy of the build folder.
 
+A probe of the register tree's root
+-----------------------------------
+
+``flow/clock_root_probe.tcl`` (``make NUM_CORES=2 clock-root-probe-pimc_top``) reads the final top of round 1, routes it globally and times it on global-route parasitics with propagated clocks, then moves the register tree's root chain (``delaybuf_5_core_clk``, ``clkbuf_regs_0_core_clk``, ``clkbuf_0_clk_regs``, ``clkbuf_1_0_0_clk_regs``, ``clkbuf_1_1_0_clk_regs``) to (266, 40) um, the south end of the east channel, from where the routed distances to the west child (184.4, 133.7 um) and the east child (327.0, 155.5 um) both come to about 175 um, legalises them alone, routes globally again and times again; it writes no database::
+
+   CLOCKROOT as routed: setup worst -168.6 ps, TNS -5815.8 ps; hold worst -77.1 ps, TNS -6004.4 ps
+   CLOCKROOT as routed: u_core_reset.sync_rst_n$_DFF_PN0_/CLK clock arrival 999.4 ps (slow)
+   CLOCKROOT as routed: u_align.clean_tdata[30]$_SDFFE_PN0P_/CLK clock arrival 869.8 ps (slow)
+   CLOCKROOT as routed: win_rdata_q[109]$_DFF_P_/CLK clock arrival 1012.0 ps (slow)
+   CLOCKROOT root moved to (266, 40) um: setup worst -54.4 ps, TNS -286.9 ps; hold worst -201.0 ps, TNS -20330.8 ps
+   CLOCKROOT root moved to (266, 40) um: u_core_reset.sync_rst_n$_DFF_PN0_/CLK clock arrival 723.9 ps (slow)
+   CLOCKROOT root moved to (266, 40) um: u_align.clean_tdata[30]$_SDFFE_PN0P_/CLK clock arrival 705.7 ps (slow)
+   CLOCKROOT root moved to (266, 40) um: win_rdata_q[109]$_DFF_P_/CLK clock arrival 736.4 ps (slow)
+
+On these estimates the move takes the reset path's clock skew from 129.6 ps to 18.2 ps and the top's setup from -168.6 ps to -54.4 ps (TNS -5,815.8 to -286.9 ps); what is left is the reset's data detour round the filter bank.
+Hold gets worse (-201.0 ps): the top's registers are now clocked 150 to 280 ps earlier, while the partitions' clock pins, on the macro tree, are not, and the round's hold buffers were placed for the old arrivals.
+So the next attempt at the top's setup is its clock tree: a root in the south strip, with the register tree's latency held to the partitions' by the delay chain ahead of it, built at the clock-tree step so that placement, global-route repair and the ECO rounds all see it.
+The probe's global-route estimates differ from sign-off's extraction (-168.6 against -132.6 ps as routed), so only the difference between its two readings is taken from it.
+
 Not run, and weaknesses
 -----------------------
 
