@@ -19,11 +19,11 @@ The top's whole sign-off run of run 021, DRC included, passes 23 checks, DRC (on
 Two timing ECO rounds on the routed top (run 017), with a clock branch moved off an 88 µm clock wire and a hold margin of 20 ps, took setup from −331.4 ps on 158 endpoints (run 015) to −194.4 ps on 23, and hold is met at every corner.
 The worst paths, the core reset's fan-out to the alignment logic and the register file's window write data, select and configuration into the slices, all cross between the west and east halves of the top; the filter bank stands between the slices' pin edges from y 63.6 µm to the die's top edge, the top routes only M7, a vertical layer, over it, so those nets go round it through the strip to its south.
 Two third ECO rounds did not answer this (run 018): one with the kit's 320 ps transition limit made setup worse by 1.2 ns, and one with sizing alone read −52.4 ps on global-route parasitics but could not be routed clean in the time given; the cause is the floorplan, not the repair.
-Flat timing across the hierarchy misses setup by 204.8 ps on the window write data into the slices, whose views time the same paths with positive slack, and hold by 16.1 ps inside slice 0 (run 018).
+Flat timing across the hierarchy misses setup by 224.1 ps on the window write data into slice 2 and hold by 89.6 ps, on slice 1's read data into the top and the filter bank's data into slice 0 (run 021; −204.8 ps and −16.1 ps in run 018).
 Those nets reach the slices with edges up to 1.95 ns, which the views did not limit until the top's SDC set the kit's 320 ps for the whole design.
 A denser supply mesh at the top (a pair of 1.9 µm M8 and M9 straps every 5.4 µm) and a checkerboard of bump pads took the top's static IR drop from 11.1% to 2.22% on VDD and 2.39% on VSS against 2.0% (run 018); most of what is left lies on the partitions' own M6 straps.
 The build folders of runs 018 and 019 were lost with their machines. In run 020 the top's repair at global route sized cells on global-route parasitics, which see the detour, and took the global-routed top from −438.3 ps to −157.6 ps with propagated clocks.
-In run 021 the top was routed in detail on that global route (0 violations) and given one ECO round of the two that its configuration asks for: at sign-off it misses setup by 132.6 ps on 99 endpoints, hold by 113.8 ps on 104, and output hold on the scan outputs by 36.9 ps. Both misses come from the register clock tree: its root stands in the east channel, and its west branch goes round the south end of the filter bank (196 ps between two trunk buffers), so the west strip's registers are clocked about 240 ps after the east strip's; the round's hold repair ran before that branch's new clock buffer had an extracted wire. A second round was started on a copy of the top (see run 021's record).
+In run 021 the top was routed in detail on that global route (0 violations) and given one ECO round of the two that its configuration asks for: at sign-off it misses setup by 132.6 ps on 99 endpoints, hold by 113.8 ps on 104, and output hold on the scan outputs by 36.9 ps. Both misses come from the register clock tree: its root stands in the east channel, and its west branch goes round the south end of the filter bank (196 ps between two trunk buffers), so the west strip's registers are clocked about 240 ps after the east strip's; the round's hold repair ran before that branch's new clock buffer had an extracted wire. A second round was started on a copy of the top (see run 021's record). A probe that moved the register tree's root to the south end of the east channel, where both branches' routes come out equal, read setup −54.4 ps against −168.6 ps on global-route parasitics (`make clock-root-probe-pimc_top`), so the next attempt at the top is that root, built at the clock-tree step.
 The filter bank's hold miss on one scan input was mended on its routed database in run 021 (`make hold-eco-pimc_fbank`, one delay cell, only its nets routed again, then `make vt-eco-pimc_fbank`, which swapped that cell and two wire buffers to SLVT): its whole sign-off run meets setup (+7.4 ps) and hold (+3.8 ps) in both modes at every corner and is open only on clock slew and IR drop; the slice's whole run was made again and is open only on its cell ceiling, clock slew and IR drop.
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
