@@ -34,7 +34,7 @@ One ECO round (``make NUM_CORES=8 eco-pimc_top ECO_ROUNDS=1``; the level's confi
    [INFO DRT-0199]   Number of violations = 0.
 
 The setup repair's table went from -115.355 ps to -41.188 ps with 6 endpoints left, and the hold repair's from -79.204 ps to +20.005 ps, both with the new nets estimated.
-The round, its detailed route, fill, the final report and the GDS took about 58 minutes (22:23 to 23:21).
+The round, its detailed route, fill, the final report and the GDS took about 55 minutes (22:23 to 23:17).
 The round's first estimate on extracted parasitics (−145.3 ps) is already better than the −194.4 ps that two rounds gave in run 017: the sizing at global route of run 020 holds on the routed top.
 
 The top's whole sign-off run

@@ -69,7 +69,7 @@ Time of a full rebuild (`make signoff`), from the stage times of runs 012 and 01
 In run 015, on a machine shared with the filter bank's global route, the top's placements and a CI trial, the slice's detailed route took 2 h 21 min.
 In run 020, on a new machine of the same size, the partitions' synthesis to clock tree took 43 minutes side by side, the slice's global route with its repair 25 minutes and its detailed route 1 h 49 min (24.0 GB), its finishing steps 12 minutes, its views 6 and its whole sign-off run 35 minutes on 6 cores, and the filter bank's detailed route 2 h 7 min (23.2 GB) and its whole sign-off run 15 minutes on 12 cores; with the ECO rounds off in the partitions' routes, each partition is routed in detail once.
 The top's two ECO rounds, each with a full detailed route, add 64 and 67 minutes on 8 threads (run 017).
-In run 021 the top's detailed route took 50 minutes on 8 threads (13.0 GB), its first ECO round with fill, final report and GDS 58 minutes on 8 threads, and its whole sign-off run 1 h 29 min at 14 jobs, of which DRC's 308 windows took about 50 minutes and LVS 49; the filter bank's hold ECO (`make hold-eco-pimc_fbank`) took 1 h 20 min in its detailed route (23.6 GB), and its whole sign-off run 15 minutes at 10 jobs.
+In run 021 the top's detailed route took 50 minutes on 8 threads (13.0 GB), its first ECO round with fill, final report and GDS 55 minutes on 8 threads, and its whole sign-off run 1 h 29 min at 14 jobs, of which DRC's 308 windows took about 50 minutes and LVS 49; the filter bank's hold ECO (`make hold-eco-pimc_fbank`) took 1 h 20 min in its detailed route (23.6 GB), and its whole sign-off run 15 minutes at 10 jobs.
 
 ## Layout of the repository
 
