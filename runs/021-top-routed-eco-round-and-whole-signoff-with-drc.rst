@@ -259,6 +259,12 @@ Hold gets worse (-201.0 ps): the top's registers are now clocked 150 to 280 ps e
 So the next attempt at the top's setup is its clock tree: a root in the south strip, with the register tree's latency held to the partitions' by the delay chain ahead of it, built at the clock-tree step so that placement, global-route repair and the ECO rounds all see it.
 The probe's global-route estimates differ from sign-off's extraction (-168.6 against -132.6 ps as routed), so only the difference between its two readings is taken from it.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of ``63d3fc9`` with an empty HOME: exit 0 in 24 min 2 s (``make -j4 test``), beside the top's second ECO round.
+The later commits of this run add the clock-root probe and its make target and change records only; ``make -n test`` parses on them, and CI was not run on them.
+
 Not run, and weaknesses
 -----------------------
 

@@ -89,7 +89,7 @@ In run 021 the top's detailed route took 50 minutes on 8 threads (13.0 GB), its 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and GNU make.
-`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test`, which took 19 min 40 s from a fresh clone on the 15-core machine, 47 minutes for a revision of run 015 while the machine was routing, 32 min 22 s for the revision of run 016 beside the top's detailed route, 23 min 59 s for f966cad, the revision of run 017 with the twelfth bench run, 36 min 1 s for 2daa088, the revision of run 018, beside the top's sign-off run at 14 jobs, and 29 min for 2207f72, the revision of run 020, beside the slice's detailed route (exit 0, empty HOME each).
+`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test`, which took 19 min 40 s from a fresh clone on the 15-core machine, 47 minutes for a revision of run 015 while the machine was routing, 32 min 22 s for the revision of run 016 beside the top's detailed route, 23 min 59 s for f966cad, the revision of run 017 with the twelfth bench run, 36 min 1 s for 2daa088, the revision of run 018, beside the top's sign-off run at 14 jobs, 29 min for 2207f72, the revision of run 020, beside the slice's detailed route, and 24 min 2 s for 63d3fc9, a revision of run 021, beside the top's second ECO round (exit 0, empty HOME each).
 
 ## Use
 
