@@ -238,7 +238,37 @@ That first iteration took about 1 h 15 min on 4 threads beside the sign-off runs
 
 The round's hold figure before its repair (-113.84 ps) equals sign-off's for round 1: with the clock-repair buffer's wire extracted, the flow now sees the late west branch.
 Its setup figure (-185.4 ps) differs from sign-off's -132.6 ps on the same database; the flow's session leaves the scan enable free, where sign-off's functional mode holds it at zero, but the path behind the flow's figure was not read.
-At the time of this record its detailed route was in its second iteration (4,364 violations at 60%), and the round's result had not been signed off; it lives only in that copy of the build folder.
+From its log, the rest of the round::
+
+   [INFO RSZ-0094] Found 107 endpoints with setup violations.
+       final |       0 |     153 |        0 |      0 |    37 |    +0.0% | -129.365 |     -185.9 |    -1233.6 |     13 | u_align.clean_tdata\[30\]$_SDFFE_PN0P_/
+   [INFO RSZ-0046] Found 254 endpoints with hold violations.
+       final |       0 |    1350 |            0 |    +0.1% |  20.020 |   0.000 | u_basis.u_scale_mult.product[34]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 1350 hold buffers.
+   [INFO DRT-0199]   Number of violations = 935.
+   [INFO DRT-0199]   Number of violations = 389.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO supply grid: 157638 shapes on the signal layers before; 0 new shapes taken off, 0 old wires put back, 0 new vias onto M7 kept
+
+The round's fill, final report and GDS ended at 02:12.
+Its results were copied into the top's build folder (round 1's kept beside it, outside the repository), and the sign-off command's timing groups were run on them alone (``signoff run signoff/pimc_top.toml --only slack,clocks,electrical -j 12 --out build/signoff/pimc_top.round2``), with the filter bank's new views::
+
+   OPEN  slack        34 of 42 items passed, 121 s
+           fail setup/func/SS: -0.18233 ns (at least 0), u_core_reset.sync_rst_n$_DFF_PN0_/QN to u_align.clean_tdata[30]$_SDFFE_PN0P_/D; 75 of 6527 endpoints miss, by 4.833 ns in all
+           fail hold/func/SS: -0.011067 ns (at least 0), scan_in[48] to u_basis.u_rotate_mult.group_sum[17]$_DFF_P_/SI; 1 of 6477 endpoints miss, by 0.01107 ns in all
+           fail setup/func/TT: -0.0254 ns (at least 0), u_core_reset.sync_rst_n$_DFF_PN0_/QN to u_align.clean_tdata[30]$_SDFFE_PN0P_/D; 5 of 6527 endpoints miss, by 0.08765 ns in all
+           fail hold/func/FF: -0.020328 ns (at least 0), tx_tdata[31] to u_input.tx_data_q[31]$_DFF_P_/D; 68 of 6477 endpoints miss, by 0.8409 ns in all
+   OPEN  electrical   7 of 13 items passed, 121 s
+           fail slew/func/SS: 157 pins over; worst u_slice0/win_wdata[16] 1.288 ns (at most 0.32), u_slice2/win_wdata[43] 1.193 ns (at most 0.32)
+   OPEN  clocks ...
+           fail port_skew/func/SS/core_clk: 0.10323 ns (at most 0.052503), u_regs.target_locked$_DFF_P_/CLK at 0.7285, mean 0.8317; 55 of 111 port registers over
+   figures: period_ns=1.0501 setup_slack_ns=-0.18233 hold_slack_ns=-0.020328
+   SIGNOFF PARTIAL pimc_top (not signed off): 0 passed; open: slack, clocks, electrical; not run: ...
+
+The second round took hold from -113.8 ps to -20.3 ps (68 input-port endpoints at the fast corner, one scan input at the slow one) and lost setup, from -132.6 ps to -182.3 ps on the same reset path: the round's own estimate was -129.4 ps before its full detailed route, and in the route that followed the reset's long wire round the filter bank came out longer: ``place7359`` now drives 68.4 fF against 61.4 fF, and ``wire7868`` takes 0.3902 ns against 0.3429 ns, so the data arrives at 1.9231 ns against 1.8704 ns with the clocks where they were (launch 0.9376 ns).
+Neither round's top is both met on hold and better on setup; the top of round 1 keeps the whole run above, and the top's rows in ``signoff/pending`` give its figures with round 2's beside them.
+The second round's top has had no DRC, LVS or other check; it is the one now in the build folder.
 
 A probe of the register tree's root
 -----------------------------------
@@ -268,8 +298,8 @@ The later commits of this run add the clock-root probe and its make target and c
 Not run, and weaknesses
 -----------------------
 
-- The top's second ECO round, which its configuration asks for and which took hold from -0.1 ps to +11.4 ps in run 017, was not part of the top that was signed off here; see above for where it stands.
-- The top was routed and repaired against the filter bank's views of run 020 (before its hold and threshold ECOs), and its sign-off run read those views; the filter bank's new views were written only after the top's runs (see above), so the top has not been timed against them.
+- The top's second ECO round, which its configuration asks for, had only the timing groups of sign-off (above); the whole run was made on round 1's top.
+- The top was routed and repaired against the filter bank's views of run 020 (before its hold and threshold ECOs), and its whole sign-off run read those views; only the timing groups on round 2's top read the filter bank's new views.
 - ``flow/hold_eco.tcl`` decides on estimates for the nets that it changes (above); its count guard was seen to fail on the top, its routing-violation guard has not been seen to fail. The revised choice (setup at or above zero, SLVT first) was seen only in a dry run: the filter bank that was signed off carries the HB4 that the first version chose, swapped to SLVT by ``flow/vt_eco.tcl``, so a rebuild from the committed scripts (``make hold-eco-pimc_fbank`` then ``make vt-eco-pimc_fbank``) may choose other cells than the signed-off database holds.
 - The detailed router worked through the whole filter bank for a two-cell patch (1 h 20 min); why it does so with the other wires in place was not found.
 - The partitions' clock slew, the top's clock tree, and the ECO revision at 983.04 MHz were not worked on.

@@ -23,7 +23,7 @@ Flat timing across the hierarchy misses setup by 224.1 ps on the window write da
 Those nets reach the slices with edges up to 1.95 ns, which the views did not limit until the top's SDC set the kit's 320 ps for the whole design.
 A denser supply mesh at the top (a pair of 1.9 µm M8 and M9 straps every 5.4 µm) and a checkerboard of bump pads took the top's static IR drop from 11.1% to 2.22% on VDD and 2.39% on VSS against 2.0% (run 018); most of what is left lies on the partitions' own M6 straps.
 The build folders of runs 018 and 019 were lost with their machines. In run 020 the top's repair at global route sized cells on global-route parasitics, which see the detour, and took the global-routed top from −438.3 ps to −157.6 ps with propagated clocks.
-In run 021 the top was routed in detail on that global route (0 violations) and given one ECO round of the two that its configuration asks for: at sign-off it misses setup by 132.6 ps on 99 endpoints, hold by 113.8 ps on 104, and output hold on the scan outputs by 36.9 ps. Both misses come from the register clock tree: its root stands in the east channel, and its west branch goes round the south end of the filter bank (196 ps between two trunk buffers), so the west strip's registers are clocked about 240 ps after the east strip's; the round's hold repair ran before that branch's new clock buffer had an extracted wire. A second round was started on a copy of the top (see run 021's record). A probe that moved the register tree's root to the south end of the east channel, where both branches' routes come out equal, read setup −54.4 ps against −168.6 ps on global-route parasitics (`make clock-root-probe-pimc_top`), so the next attempt at the top is that root, built at the clock-tree step.
+In run 021 the top was routed in detail on that global route (0 violations) and given one ECO round of the two that its configuration asks for: at sign-off it misses setup by 132.6 ps on 99 endpoints, hold by 113.8 ps on 104, and output hold on the scan outputs by 36.9 ps. Both misses come from the register clock tree: its root stands in the east channel, and its west branch goes round the south end of the filter bank (196 ps between two trunk buffers), so the west strip's registers are clocked about 240 ps after the east strip's; the round's hold repair ran before that branch's new clock buffer had an extracted wire. A second round on a copy of the top, timed alone, took hold to −20.3 ps and setup to −182.3 ps, since its full detailed route lengthened the reset's wire round the filter bank (see run 021's record). A probe that moved the register tree's root to the south end of the east channel, where both branches' routes come out equal, read setup −54.4 ps against −168.6 ps on global-route parasitics (`make clock-root-probe-pimc_top`), so the next attempt at the top is that root, built at the clock-tree step.
 The filter bank's hold miss on one scan input was mended on its routed database in run 021 (`make hold-eco-pimc_fbank`, one delay cell, only its nets routed again, then `make vt-eco-pimc_fbank`, which swapped that cell and two wire buffers to SLVT): its whole sign-off run meets setup (+7.4 ps) and hold (+3.8 ps) in both modes at every corner and is open only on clock slew and IR drop; the slice's whole run was made again and is open only on its cell ceiling, clock slew and IR drop.
 Every check that is not met stands in `signoff/pending` with its figure or reason.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
