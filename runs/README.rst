@@ -460,3 +460,14 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - 0
      -
      - 9,779.9
+   * - 021
+     - top
+     - RTL freeze
+     - second ECO round on a copy of the top (1,350 hold buffers, full detailed route, 0 violations); sign-off's timing groups alone
+     - −182.3
+     - −4,833
+     - −20.3
+     - none
+     - 0
+     -
+     -
