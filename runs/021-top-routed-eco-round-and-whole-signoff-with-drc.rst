@@ -98,7 +98,7 @@ Its 9,461 endpoints are those under the 25 ps margin, not under zero, and its 8,
 The worst endpoint is the first flop of a scan chain, fed straight from the input ``scan_in[4]`` (net ``scan_chain4_head``), and the repair put no buffer there.
 The filter bank's results were put back as routed in run 020.
 
-``flow/hold_eco.tcl`` (``make hold-eco-LEVEL``) mends only the endpoints below zero, on the extracted parasitics of the level's final report: one delay cell ahead of each endpoint's pin, from HB1 up until the endpoint reaches 10 ps, with the existing cells held in place and only the new cells' nets routed again; then the flow's fill, final report and GDS.
+``flow/hold_eco.tcl`` (``make hold-eco-LEVEL``) mends only the endpoints below zero, on the extracted parasitics of the level's final report: one delay cell ahead of each endpoint's pin, in its first version (``e2b4c96``) from HB1 up in RVT until the endpoint reaches 10 ps of hold, with the existing cells held in place and only the new cells' nets routed again; then the flow's fill, final report and GDS.
 On the filter bank (``make NUM_CORES=6 hold-eco-pimc_fbank``)::
 
    hold_eco: before: setup -3.53 ps, hold -18.96 ps (margin 10 ps)
@@ -302,5 +302,5 @@ Not run, and weaknesses
 - The top was routed and repaired against the filter bank's views of run 020 (before its hold and threshold ECOs), and its whole sign-off run read those views; only the timing groups on round 2's top read the filter bank's new views.
 - ``flow/hold_eco.tcl`` decides on estimates for the nets that it changes (above); its count guard was seen to fail on the top, its routing-violation guard has not been seen to fail. The revised choice (setup at or above zero, SLVT first) was seen only in a dry run: the filter bank that was signed off carries the HB4 that the first version chose, swapped to SLVT by ``flow/vt_eco.tcl``, so a rebuild from the committed scripts (``make hold-eco-pimc_fbank`` then ``make vt-eco-pimc_fbank``) may choose other cells than the signed-off database holds.
 - The detailed router worked through the whole filter bank for a two-cell patch (1 h 20 min); why it does so with the other wires in place was not found.
-- The partitions' clock slew, the top's clock tree, and the ECO revision at 983.04 MHz were not worked on.
+- The partitions' clock slew and the ECO revision at 983.04 MHz were not worked on; the top's clock tree was only probed (above).
 - ``make xprop-sim`` was not run again (the RTL is unchanged since run 017, where it passed).
