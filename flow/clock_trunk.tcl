@@ -101,6 +101,19 @@ proc build_clock_trunk {} {
     error "clock trunk: $::env(CTS_TRUNK_PORT) at y [ord::dbu_to_microns $port_y] um is not at the channel between slices 0 and 1"
   }
 
+  # The reset stage beside a partition's rst_n pin (STAGE_REGIONS, area pin:INSTANCE/PIN)
+  # stands up to 190 um up a channel from the strips. In the south group its leaf hung
+  # on a branch of the tree builder that ran there round the filter bank, and the east
+  # mouth stage's registers on the same branch were clocked 410 ps late (944 ps edge,
+  # global route, run 023). Each such stage gets a chain of its own beside its partition's.
+  set pin_stages [dict create]
+  foreach entry $::env(STAGE_REGIONS) {
+    lassign [split $entry =] prefix area
+    if {[string match pin:* $area]} {
+      dict set pin_stages $prefix [lindex [split [string range $area 4 end] /] 0]
+    }
+  }
+
   # sinks by group
   set sinks [dict create]
   foreach iterm [$clock getITerms] {
@@ -111,6 +124,14 @@ proc build_clock_trunk {} {
       dict lappend sinks $name $iterm
       continue
     }
+    set staged 0
+    dict for {prefix partition} $pin_stages {
+      if {[string first $prefix $name] == 0} {
+        dict lappend sinks "stage_[string map {u_ {}} $partition]" $iterm
+        set staged 1
+      }
+    }
+    if {$staged} continue
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "clock trunk: $name has no placed clock pin" }
     if {$x < [$box(u_slice0) xMin] || ($x < [$box(u_slice0) xMax] && $y > [$box(u_slice1) yMax] && $y < [$box(u_slice0) yMin])} {
@@ -123,6 +144,9 @@ proc build_clock_trunk {} {
   }
   foreach group {west south east u_slice0 u_slice1 u_slice2 u_slice3 u_fbank} {
     if {![dict exists $sinks $group]} { error "clock trunk: no clock sink in group $group" }
+  }
+  dict for {prefix partition} $pin_stages {
+    if {![dict exists $sinks "stage_[string map {u_ {}} $partition]"]} { error "clock trunk: no clock sink of the stage $prefix" }
   }
 
   # trunk to the root
@@ -144,6 +168,19 @@ proc build_clock_trunk {} {
       set channel_x [expr {$name in {u_slice0 u_slice1} ? $west_x : $east_x}]
       dict set paths $name [list [list $root_x $root_y] [list $channel_x $root_y] [list $channel_x $y]]
     }
+  }
+  # a pin stage's chain follows its partition's to the stage's own register
+  dict for {prefix partition} $pin_stages {
+    set group "stage_[string map {u_ {}} $partition]"
+    lassign [[lindex [dict get $sinks $group] 0] getAvgXY] found x y
+    set corners [lrange [dict get $paths $partition] 0 end-1]
+    lassign [lindex $corners end] last_x last_y
+    if {$partition eq "u_fbank"} {
+      lappend corners [list $x $last_y] [list $x $y]
+    } else {
+      lappend corners [list $last_x $y]
+    }
+    dict set paths $group $corners
   }
   set ::clock_trunk_groups [dict create]
   set ::clock_trunk_tree_nets {}

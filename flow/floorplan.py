@@ -337,6 +337,10 @@ def top(work, settings, grid):
         "east": ("east of the filter bank", (bx + bank_w, by, xe, top_edge)),
         "slices01": ("between slices 0 and 1", (xw, ys + slice_h, xw + slice_w, yn)),
         "slices23": ("between slices 2 and 3", (xe, ys + slice_h, xe + slice_w, yn)),
+        # the west channel from the filter bank's south end to the north end of slice 0's
+        # window and configuration pins, which its mouth stage reaches up this channel
+        "west_bus": ("west of the filter bank along slice 0's window and configuration bus",
+                     (xw + slice_w, by, bx, yn + settings.get("west_bus_top", 0.0))),
     }
     for key in settings.get("blocked_channels", []):
         name, box = channels[key]

@@ -89,3 +89,33 @@ foreach entry $::env(STAGE_REGIONS) {
   }
   puts "stage regions: [llength $registers] registers of $prefix set in $area"
 }
+
+# A tie cell that holds a pin of a moved register stayed where the global placement put
+# it, up to 225 um from its register (u_reset_east: 1.29 ns edge on its set input, run
+# 022). Each tie cell whose loads are all registers of a stage goes beside the first.
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm} { lappend loads [$other getInst] }
+    }
+    if {![llength $loads]} continue
+    set staged 1
+    foreach load $loads {
+      set in_stage 0
+      foreach entry $::env(STAGE_REGIONS) {
+        if {[string first [lindex [split $entry =] 0] [$load getName]] == 0} { set in_stage 1 }
+      }
+      if {!$in_stage} { set staged 0 }
+    }
+    if {!$staged} continue
+    lassign [[lindex $loads 0] getLocation] lx ly
+    $inst setLocation $lx $ly
+    $inst setPlacementStatus PLACED
+    incr ties
+  }
+}
+puts "stage regions: $ties tie cells moved beside their stage registers"
