@@ -71,10 +71,10 @@ $(addprefix eco-,$(LEVELS)): eco-%:
 	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # A level's own ECOs on its routed database, after the flow's finishing steps and in the
-# order that its signed-off database had them (the slice: run 020; the filter bank: run
+# order that its signed-off database had them (the slice: run 023; the filter bank: run
 # 021); each ends with the flow's finishing steps again. The top's ECO rounds run inside
 # its route (ECO_ROUNDS in its configuration).
-POST_ROUTE_ECO_pimc_slice ?= vt-eco-pimc_slice
+POST_ROUTE_ECO_pimc_slice ?= hold-eco-pimc_slice vt-eco-pimc_slice
 POST_ROUTE_ECO_pimc_fbank ?= hold-eco-pimc_fbank vt-eco-pimc_fbank
 .PHONY: $(addprefix closed-,$(LEVELS))
 $(addprefix closed-,$(LEVELS)): closed-%: final-%

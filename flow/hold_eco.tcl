@@ -9,6 +9,10 @@
 # stay as they are (the detailed router still works through the whole block).
 #
 #   HOLD_ECO_MARGIN     hold slack to reach at each endpoint, in ps (default 10)
+#   HOLD_ECO_SELECT     endpoints whose hold slack is below this are mended, in ps (default
+#                       0); sign-off's extraction and flat timing read hold a few ps worse
+#                       than the flow's session (run 022: -0.6 ps at sign-off on a slice RAM
+#                       input)
 #   HOLD_ECO_MAX        the most endpoints to mend; more than this stops the script
 #                       (default 20), since that is a job for the flow's repair
 #   HOLD_ECO_CELLS      delay cells to try, fastest first (default the kit's HB1 to HB4, each
@@ -30,6 +34,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 10}]
 set max_fix [expr {[info exists ::env(HOLD_ECO_MAX)] ? $::env(HOLD_ECO_MAX) : 20}]
+set select [expr {[info exists ::env(HOLD_ECO_SELECT)] ? $::env(HOLD_ECO_SELECT) : 0}]
 set cells [expr {[info exists ::env(HOLD_ECO_CELLS)] ? $::env(HOLD_ECO_CELLS) :
   "HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_R
    HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R"}]
@@ -57,14 +62,14 @@ set setup_before [ps [sta::worst_slack_cmd max]]
 set hold_before [ps [sta::worst_slack_cmd min]]
 puts [format "hold_eco: before: setup %.2f ps, hold %.2f ps (margin %s ps)" $setup_before $hold_before $margin]
 
-# endpoints below zero, one path each
+# endpoints below the selection slack, one path each
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$max_fix + 1}] \
+foreach path [find_timing_paths -path_delay min -slack_max $select -group_path_count [expr {$max_fix + 1}] \
     -endpoint_path_count 1 -sort_by_slack] {
   set pin [get_property $path endpoint]
   if {[lsearch -exact [lmap p $endpoints {get_full_name $p}] [get_full_name $pin]] < 0} { lappend endpoints $pin }
 }
-puts "hold_eco: [llength $endpoints] endpoints below zero"
+puts "hold_eco: [llength $endpoints] endpoints below $select ps"
 if {[llength $endpoints] > $max_fix} {
   error "hold_eco: more than $max_fix endpoints miss hold; that is a job for the flow's repair"
 }
@@ -164,6 +169,36 @@ foreach buffer $added {
     dict set nets [$net getName] $net
   }
 }
+# The router stopped on an untouched neighbour's pin (DRT-1231: no access point on
+# u_analysis.g_bank[1].u_buffer.odd[0][39]/SE, filter bank, run 023) once a delay cell
+# stood beside it with that pin's old wires still in place. The nets of every cell within
+# a site and a row of a new cell lose their wires too, and are routed again.
+set reach_x [ord::microns_to_dbu 0.054]
+set reach_y [ord::microns_to_dbu 0.27]
+set boxes {}
+foreach buffer $added {
+  set box [$buffer getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] >= 0} continue
+  set box [$inst getBBox]
+  foreach b $boxes {
+    lassign $b x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+}
+puts "hold_eco: $neighbours cells beside the new ones"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -48,3 +48,8 @@ export GRT_HOLD_BUFFER_PERCENT = 5
 export ECO_ROUNDS = 0
 export ECO_HOLD_MARGIN = 25
 export ECO_CLOCK_REPAIR = 1
+# The hold ECO after the detailed route mends each endpoint that misses hold with one delay
+# cell; the rebuilt filter bank's routed database had more than 40 such endpoints (worst
+# -28.2 ps, scan inputs of the analysis buffers, run 023), over the script's default cap
+# of 20, which was set for the slice. A few hundred delay cells are under 1% of its cells.
+export HOLD_ECO_MAX = 400

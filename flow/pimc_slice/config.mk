@@ -45,3 +45,10 @@ export GRT_SETUP_MARGIN = 20
 # corner in run 015).
 export ECO_ROUNDS = 0
 export ECO_CLOCK_REPAIR = 1
+
+# Hold ECO after the detailed route (flow/hold_eco.tcl): one delay cell ahead of each
+# endpoint under 6 ps of hold in the flow's own timing. The routed slice missed hold at
+# sign-off by 0.6 ps on a history RAM's write data (-2.06 ps in the flow's timing), with
+# five more RAM inputs between 0.4 and 5.2 ps (run 022); flat timing reads hold inside a
+# block a few ps worse than the block alone.
+export HOLD_ECO_SELECT = 6
