@@ -129,7 +129,7 @@ The status column gives the result on the design as committed with this table.
      - serious
      - A keep attribute on every duplicated stage's ``always_ff``; placement regions from ``flow/floorplan.toml``.
      - ``make check-layout-pimc_top`` (each stage exists, lies in its region, and the two mouths keep equal register counts), flat timing
-     - placed top: all ten stages in their areas, and the check fails on a copy with two stages cut (run 022); routed top not yet
+     - placed top: all ten stages in their areas, and the check fails on a copy with two stages cut (run 022); the top routed in detail in run 023, the check not yet run on it
    * - A3
      - Region reset stages built as plain flops delay assertion by one edge, so ``clean_tvalid`` could be 1 while ``rst_n`` is low, and a strobe or APB write could be accepted and then wiped.
      - serious
@@ -147,4 +147,4 @@ The status column gives the result on the design as committed with this table.
      - serious
      - The trunk runs from the channel between slices 0 and 1 down the west channel to a root south of the filter bank, and the chains to each group are balanced to within 15 ps (``flow/clock_trunk.tcl``).
      - the sign-off clock check (port skew) at SS and FF, and ``make clock-report-pimc_top``
-     - chains balanced to within 25.5 ps of each other at the clock tree (run 022); sign-off and the clock report not yet run
+     - chains balanced to within 25.5 ps of each other at the clock tree (run 022); with chains of their own for the reset stages at the partition pins, group means from 750.1 to 774.9 ps at the clock tree, and the top routed in detail (run 023); sign-off and the clock report not yet run

@@ -504,3 +504,26 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      -
      -
+   * - 023
+     - filter bank
+     - ``803a683``
+     - detailed route of run 022's global route (0 violations, 2 h 10 min, 24.2 GB); hold ECO chose 47 delay cells and stopped on DRT-1231; whole sign-off run of the routed database without ECOs (IR drop 1.08% passes; fails hold, one output's setup and one slew; clock slew 156.7 ps)
+     - −28.6
+     - −28.6
+     - −28.0
+     - none
+     - 0
+     - 70,170
+     - 10,255.3
+   * - 023
+     - top
+     - ``803a683``
+     - west channel blocked for logic along slice 0's bus, tie cells beside moved stages, chains of their own for the pin reset stages; global route (setup −69.3 ps after sizing), detailed route (0 violations, 51 min, 12.6 GB); flow extraction before any ECO round: setup +48.8 ps, hold −113.7 ps, no slew or load violator; no sign-off run
+     - +48.8
+     - 0
+     - −113.7
+     - none
+     - 0
+     -
+     -
+

@@ -8,7 +8,7 @@ The design is a hardened top (`pimc_top`) with four placements of the hardened R
 **ECO revision, 983.04 MHz: not started.** Its round scripts, configurations and checks are in `eco/` and `signoff/*_eco.toml`, tried without detailed routing on the databases of runs 020 and 021.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
-![pimc_top's clock trunk and chains at its clock tree (run 022): the clock enters at the channel between slices 0 and 1, runs down the west channel to a root south of the filter bank, and reaches the strips and partition pins along the channels](doc/images/pimc_top_clock_trunk.png)
+![pimc_top's clock trunk and chains at global route (run 023): the clock enters at the channel between slices 0 and 1, runs down the west channel to a root south of the filter bank, and reaches the strips, the partition pins and the reset stages beside them along the channels](doc/images/pimc_top_clock_trunk.png)
 
 ## Status
 
@@ -20,7 +20,9 @@ At RTL freeze the limits were corrected (planned cells, the IR-drop split, die-a
 - M5 straps over every partition RAM, and partition supply pins cut at the top's M7 landings for both slice orientations (`flow/pdn_partition.tcl`, `flow/supply_pins.tcl`);
 - tighter leaf clusters and clock gates moved to their registers in the partitions, and the kit's 320 ps transition limit on the partitions' view inputs.
 
-The slice was routed again with these and signed off in a whole run: its IR drop now meets its share (1.03%), and it is open on clock slew (83.4 ps) and 0.6 ps of hold on one RAM input. The filter bank and the top stand at global route (the top 122 ps short of setup on sizing alone, wanting repeaters in the channels), and neither has had a sign-off run since run 021.
+The slice was routed again with these and signed off in a whole run: its IR drop now meets its share (1.03%), and it is open on clock slew (83.4 ps) and 0.6 ps of hold on one RAM input (run 022).
+The filter bank was routed and signed off without its ECOs (run 023): its IR drop meets its share (1.08%); it fails hold (the hold ECO stopped in its route), one output's setup by 28.6 ps and one slew, and its clock slew is worse (156.7 ps) with the tighter clusters, which missed at both partitions.
+The top's west channel is kept free of logic along slice 0's bus and its partition-pin reset stages have clock chains of their own (run 023); routed in detail, it meets setup by 48.8 ps before any ECO round in the flow's own timing and misses hold by 113.7 ps, which the ECO rounds are to take. It has had no sign-off run since run 021.
 The record of each run in `runs/` gives the commands, the reports and what was not run.
 
 The RTL is frozen: a later change needs a reason from a report, a review finding or a failing test, given in its commit message (the stages of run 022 give run 021's reports).
@@ -31,8 +33,8 @@ Sign-off figures are at the slow corner with 5% OCV and 30 ps uncertainty, from 
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | slice +6.5 ps; filter bank +7.4 ps; top −132.6 ps on 99 endpoints (**miss**); flat −224.1 ps (**miss**) | slice 022 `57e7a7b`, others 021 `63d3fc9` |
-| hold, every corner | no violation | slice −0.6 ps on one RAM input (**miss**); filter bank +3.8 ps; top −113.8 ps and −36.9 ps on scan outputs (**miss**); flat −89.6 ps (**miss**) | slice 022 `57e7a7b`, others 021 `63d3fc9` |
+| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | slice +6.5 ps; filter bank −28.6 ps on one output (**miss**); top −132.6 ps on 99 endpoints at sign-off (**miss**), +48.8 ps routed in the flow's timing (023, no sign-off); flat −224.1 ps (**miss**) | slice 022 `57e7a7b`, filter bank 023 `7579e35`, others 021 `63d3fc9` |
+| hold, every corner | no violation | slice −0.6 ps on one RAM input (**miss**); filter bank −28.0 ps on 68 endpoints, no hold ECO (**miss**); top −113.8 ps and −36.9 ps on scan outputs (**miss**); flat −89.6 ps (**miss**) | slice 022 `57e7a7b`, filter bank 023 `7579e35`, others 021 `63d3fc9` |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | dry runs only, no sign-off | 022 `d02c4b1` |
 | stream throughput | one sample in 3 cycles | 3.00 cycles | `test=workload`, 022 `ce30dbe` |
 | update of a subband | at most 96 cycles | 91 cycles | `test=workload`, 022 `ce30dbe` |
@@ -43,11 +45,11 @@ Sign-off figures are at the slow corner with 5% OCV and 30 ps uncertainty, from 
 | planned cells | slice 66,000, filter bank 59,000, top 20,000 | 66,395 (ceiling 1.5 ×), 58,623, 20,446 | 006, 007, 014 |
 | die area (goal) | slice 19,600, filter bank 20,250, top 153,500 µm² | 19,475, 20,131, 151,417 µm² | 022 |
 | channels | at most 12 µm | 9.996 and 10.368 µm | 014 |
-| SLVT share | at most 32% of cells | slice 19.3%, filter bank 9.3%, top 7.0% | slice 022, others 021 |
-| clock slew | 60 ps at the typical corner | slice 83.4 ps on 48 pins, filter bank 90.7 ps (**misses**); top passes | slice 022, others 021 |
-| port-register skew | 5% of the period (52.5 ps) | top 101.4 ps (**miss**) | 021 `63d3fc9` |
-| signal slew | 320 ps | top 1.298 ns on 166 pins (**miss**) | 021 `63d3fc9` |
-| static IR drop | 1.2% per partition, 1.3% at the top | slice 0.79% VDD, 1.03% VSS; filter bank 1.20% (**miss**); top 2.39% (**miss**); worst sums per rail not yet measured on one build | slice 022 `57e7a7b`, others 021 |
+| SLVT share | at most 32% of cells | slice 19.3%, filter bank 9.3%, top 7.0% | slice 022, others 021 (filter bank of 023 not measured) |
+| clock slew | 60 ps at the typical corner | slice 83.4 ps on 48 pins, filter bank 156.7 ps on 218 (**misses**); top passes | slice 022, filter bank 023, top 021 |
+| port-register skew | 5% of the period (52.5 ps) | filter bank 75.2 ps (**miss**); top 101.4 ps (**miss**) | filter bank 023 `7579e35`, top 021 `63d3fc9` |
+| signal slew | 320 ps | filter bank 333.7 ps on one pin (**miss**); top 1.298 ns on 166 pins at sign-off (**miss**), none over in the flow's timing of the routed top (023) | filter bank 023 `7579e35`, top 021 `63d3fc9` |
+| static IR drop | 1.2% per partition, 1.3% at the top | slice 0.79% VDD, 1.03% VSS; filter bank 1.08%; top 2.39% (**miss**); worst sums per rail not yet measured on one build | slice 022 `57e7a7b`, filter bank 023 `7579e35`, top 021 |
 | DRC, LVS | clean | pass at every level (DRC on the windows that the command draws) | 020, 021 |
 | scan chains | about 1,000 flops at most | 8, 12 and 52 chains, shift simulation passes | 021 |
 | four-state reset | no control output unknown | passes | 022 `ce30dbe` |
