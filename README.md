@@ -85,7 +85,7 @@ In runs 020 to 022 a partition took about 45 minutes from synthesis to its clock
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and GNU make.
-`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test` (25 min 33 s for `2bb72eb` from a fresh clone with an empty HOME; 36 min 47 s for `38edd0e` beside a partition's detailed route and the top's placement).
+`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test` (31 min 20 s for `7579e35` from a fresh clone with an empty HOME, beside a partition's sign-off run; 25 min 33 s for `2bb72eb`).
 
 ## Layout of the repository
 
