@@ -17,19 +17,24 @@
 #                       (default 20), since that is a job for the flow's repair
 #   HOLD_ECO_CELLS      delay cells to try, fastest first (default the kit's HB1 to HB4, each
 #                       in SLVT, then RVT)
+#   HOLD_ECO_ROUTE_RETRIES  detailed routes again after a stop on a pin without an access
+#                       point, each with that pin's net's wires off too (default 3)
 #
 # Decisions are made on the extracted parasitics of the level's final report
-# (6_final.spef), with the new nets estimated from placement. It reads the routed
+# (6_final.spef), with the new nets estimated from placement, and with the level's
+# constraints read again on them (flow/routed_constraints.tcl). It reads the routed
 # database ahead of fill (5_2_route.odb), keeps a copy of it as 5_2_route.pre_hold.odb
 # and writes the mended database in its place (HOLD_ECO_DRY_RUN = 1 stops before the
 # route and writes nothing), so that the flow's fill, final report and
 # GDS follow from it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] routed_constraints.tcl]
+load_design 5_2_route.odb [ports_off_sdc 5_1_grt.sdc]
 set spef $::env(RESULTS_DIR)/6_final.spef
 if {![file exists $spef]} { error "hold_eco: no $spef; run the level's finishing steps first" }
 read_spef $spef
 set_propagated_clock [all_clocks]
+read_routed_constraints $spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 10}]
@@ -169,46 +174,54 @@ foreach buffer $added {
     dict set nets [$net getName] $net
   }
 }
-# The router stopped on an untouched neighbour's pin (DRT-1231: no access point on
-# u_analysis.g_bank[1].u_buffer.odd[0][39]/SE, filter bank, run 023) once a delay cell
-# stood beside it with that pin's old wires still in place. The nets of every cell within
-# a site and a row of a new cell lose their wires too, and are routed again.
-set reach_x [ord::microns_to_dbu 0.054]
-set reach_y [ord::microns_to_dbu 0.27]
-set boxes {}
-foreach buffer $added {
-  set box [$buffer getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] >= 0} continue
-  set box [$inst getBBox]
-  foreach b $boxes {
-    lassign $b x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        dict set nets [$net getName] $net
-      }
-      break
-    }
+proc take_wires_off {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
-puts "hold_eco: $neighbours cells beside the new ones"
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+take_wires_off $nets
 puts "hold_eco: [llength $added] cells added, wires taken off [dict size $nets] nets: [dict keys $nets]"
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
 set drc_report $::env(REPORTS_DIR)/5_2_hold_eco_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+# A stop on a pin without an access point (DRT-1231) comes on nets that the ECO did not
+# touch (on the filter bank the same pin, u_analysis.g_bank[1].u_buffer.odd[0][39]/SE,
+# three times: with 47 and 118 delay cells, with the wires also taken off the nets of
+# every cell within a site and a row, then within 3 um, of a new cell, and with a free
+# site kept on either side of each new cell, runs 023 and 024). The router names the pin only in its log: the
+# script reads the last such line of its own log, takes the wires off that pin's net too
+# and routes again, at most HOLD_ECO_ROUTE_RETRIES times (default 3). A stop of another
+# kind, or a pin that it cannot read or find, ends the script.
+set retries [expr {[info exists ::env(HOLD_ECO_ROUTE_RETRIES)] ? $::env(HOLD_ECO_ROUTE_RETRIES) : 3}]
+set log_file [file join $::env(LOG_DIR) hold_eco.log]
+set attempt 0
+while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  puts "hold_eco: the detailed route stopped ($message)"
+  if {![string match "*DRT-1231*" $message]} { error "hold_eco: detailed route: $message" }
+  incr attempt
+  if {$attempt > $retries} { error "hold_eco: the detailed route stopped on DRT-1231 [expr {$attempt}] times" }
+  if {![file exists $log_file]} { error "hold_eco: no log $log_file to read the pin from" }
+  set in [open $log_file]
+  set text [read $in]
+  close $in
+  set pin_name ""
+  foreach line [split $text "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} { set pin_name $name }
+  }
+  if {$pin_name eq ""} { error "hold_eco: no DRT-1231 pin in $log_file" }
+  set slash [string last "/" $pin_name]
+  set inst [db_inst $block [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "hold_eco: pin $pin_name not found" }
+  set net [$iterm getNet]
+  if {[dict exists $nets [$net getName]]} { error "hold_eco: $pin_name is on [$net getName], whose wires are off already" }
+  dict set nets [$net getName] $net
+  take_wires_off [dict create [$net getName] $net]
+  puts "hold_eco: route $attempt again with the wires off [$net getName] ($pin_name)"
+  file delete $drc_report
+}
 # the router writes its last iteration's violations; any left stops the script
 set violations 0
 if {[file exists $drc_report]} {

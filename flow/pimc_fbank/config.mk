@@ -53,3 +53,6 @@ export ECO_CLOCK_REPAIR = 1
 # -28.2 ps, scan inputs of the analysis buffers, run 023), over the script's default cap
 # of 20, which was set for the slice. A few hundred delay cells are under 1% of its cells.
 export HOLD_ECO_MAX = 400
+# Endpoints under 6 ps of hold in the flow's timing are mended: sign-off read 68 scan
+# inputs below zero at the fast corner against 47 in the flow's session (run 023).
+export HOLD_ECO_SELECT = 6
