@@ -526,4 +526,37 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - 0
      -
      -
+   * - 024
+     - filter bank
+     - ``f4ffa33``
+     - post-route ECOs read port budgets from the routed mean (flow setup −28.86 ps, as sign-off); hold ECO chose 118 delay cells; its incremental detailed route stopped on DRT-1231 on untouched pins in four attempts; not closed
+     - −28.9
+     -
+     - −28.2
+     -
+     -
+     -
+     -
+   * - 024
+     - slice
+     - ``f4ffa33``
+     - hold ECO chose 11 delay cells (RAM write data); its route stopped on DRT-1231 on an untouched pin and was routing again at the record
+     - +1.2
+     -
+     - −2.1
+     -
+     -
+     -
+     -
+   * - 024
+     - top
+     - ``f4ffa33``
+     - against the routed partition views the global route stopped twice on GRT-0232 (one net across the filter bank, 140 cells of overflow); chains stitched after the stage moves, nets across the filter bank sent round its south end; run 023's routed top through two ECO rounds (round 1: −33.7 / −14.1 ps before, 2,340 cells)
+     - −59.2
+     - −261.5
+     - +6.6
+     - none at first route
+     -
+     -
+     -
 
