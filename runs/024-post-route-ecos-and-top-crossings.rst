@@ -89,7 +89,7 @@ Two causes were read:
   ``flow/partition_crossings.tcl`` (after the partitions' output buffers, at the top's global placement) gives each such net a buffer at the filter bank's south corner on the far side, driving the loads there, and one at the corner on the driver's side, so that each part lies along one channel.
   With it the placement sent 6 nets round (10 buffers), and the global route stopped again on the same east mouth's net (``net10064``): at global placement the net's load ``place8618``, a buffer of the placement's timing-driven repair, stood over the filter bank, 25 µm inside its west edge, and the script had left nets with a pin over the partition alone.
   Such a pin now counts on the side of the nearest edge, as legalization moves it.
-  With that the placement sent 23 nets round the filter bank (44 buffers); the global route of that placement was still running when this record was written, so the change is not yet shown to clear GRT-0232.
+  With that the placement sent 23 nets round the filter bank (44 buffers); the global route of that placement then ended without GRT-0232 (15 min, in a work home of its own), at setup −385.5 ps before and −211.1 ps after sizing on 53 endpoints (``u_basis.table_first[8]``), a worse start than run 023's −122.3 ps, not yet read.
 
 At global route the worst setup path before sizing was again the register file's read data from the east mouth (``u_regs.ack_rdata[24]``, −422 ps; −155.6 ps on 51 endpoints after sizing).
 Its path was not read in this run.
