@@ -24,7 +24,7 @@ The slice was routed again with these and signed off in a whole run: its IR drop
 The filter bank was routed and signed off without its ECOs (run 023): its IR drop meets its share (1.08%); it fails hold (the hold ECO stopped in its route), one output's setup by 28.6 ps and one slew, and its clock slew is worse (156.7 ps) with the tighter clusters, which missed at both partitions.
 The top's west channel is kept free of logic along slice 0's bus and its partition-pin reset stages have clock chains of their own (run 023).
 Run 024 made the post-route ECOs read port budgets as sign-off does, and found that the hold ECO's incremental detailed route stops on pins without access point on untouched nets (DRT-1231) at both partitions, so neither partition's hold ECO has landed.
-Against the filter bank's routed views the top's global route stops on nets across the filter bank (GRT-0232); the scan chains are now stitched after the stage moves and such nets are sent round the filter bank's south end (`flow/partition_crossings.tcl`), not yet shown through global route. Run 023's routed top was taken through its two ECO rounds against the routed views; it has had no sign-off run since run 021.
+Against the filter bank's routed views the top's global route stops on nets across the filter bank (GRT-0232); the scan chains are now stitched after the stage moves and such nets are sent round the filter bank's south end (`flow/partition_crossings.tcl`); with that the global route passes at setup −211.1 ps after sizing (run 024). Run 023's routed top was taken through its two ECO rounds against the routed views; it has had no sign-off run since run 021.
 The record of each run in `runs/` gives the commands, the reports and what was not run.
 
 The RTL is frozen: a later change needs a reason from a report, a review finding or a failing test, given in its commit message (the stages of run 022 give run 021's reports).
