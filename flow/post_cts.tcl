@@ -10,6 +10,7 @@ proc ungated_from {net root} {
   return 1
 }
 
+set ::late_macro_nets [dict create]
 foreach entry $::late_clock_pins {
   lassign $entry pin root
   lassign [$pin getAvgXY] found x y
@@ -31,8 +32,54 @@ foreach entry $::late_clock_pins {
     set best_distance $near
   }
   if {$best eq ""} { error "no register clock net for [[$pin getInst] getName]" }
-  $pin connect $best
-  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] joins [$best getName], [ord::dbu_to_microns $best_distance] um away"
+  if {![env_var_exists_and_non_empty CTS_LATE_MACRO_BUFFER]} {
+    $pin connect $best
+    puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] joins [$best getName], [ord::dbu_to_microns $best_distance] um away"
+    continue
+  }
+  # With CTS_LATE_MACRO_BUFFER, each RAM's clock pins get a buffer of their own beside the
+  # RAM, driven from the net that drives the nearest register leaf's buffer, so that the
+  # RAM sits one buffer below that net as the registers do. Joined to the leaf itself, a
+  # RAM's write and read clock pins (2 x 25 fF) slowed every register of that leaf: the
+  # filter bank's two slowest leaves at the typical corner carried a RAM (run 024), and the
+  # slice's slow clock pins all stand beside its RAMs (runs 020 and 022).
+  set macro [$pin getInst]
+  if {[dict exists $::late_macro_nets [$macro getName]]} {
+    $pin connect [dict get $::late_macro_nets [$macro getName]]
+    continue
+  }
+  set leaf_driver [$best getFirstOutput]
+  set parent $best
+  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_LATE_MACRO_BUFFER)]
+  if {$master eq "NULL"} { error "no cell $::env(CTS_LATE_MACRO_BUFFER)" }
+  set n [dict size $::late_macro_nets]
+  set buffer [odb::dbInst_create $block $master "clkbuf_ram_$n"]
+  set net [odb::dbNet_create $block "clknet_ram_$n"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # outside the RAM on the side of its clock pin; the legalizer below finds the site
+  set box [$macro getBBox]
+  set gap [ord::microns_to_dbu 2]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set bx [expr {[$box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set bx [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  dict set ::late_macro_nets [$macro getName] $net
+  puts "[$macro getName]/[[$pin getMTerm] getName] on clkbuf_ram_$n ($::env(CTS_LATE_MACRO_BUFFER)) from [$parent getName], leaf [$best getName] [ord::dbu_to_microns $best_distance] um away"
+}
+if {[dict size $::late_macro_nets]} {
+  global_connect
+  detailed_placement
+  puts "RAM clock buffers: [dict size $::late_macro_nets]"
 }
 
 # Port budgets count from the registers' mean clock arrival, which exists only once the

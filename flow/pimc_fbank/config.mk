@@ -20,14 +20,23 @@ export SUPPLY_PIN_PIECES = VDD 9.716 10.86 VSS 9.044 10.188
 export PLACE_DENSITY = 0.60
 
 # clock tree
-# Leaf clusters of at most 12 registers within 25 um, against the builder's 20 within
-# 50 um, hold the clock slew under 60 ps at the typical corner (166 pins at 90.7 ps on the gated branches in run 020),
-# and each clock gate stands at the middle of its registers before the tree is built.
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 25
+# Leaf clusters of 12 within 25 um (runs 022 and 023) did not hold the clock slew: the
+# slice went from 76.7 ps on 35 pins to 83.4 ps on 48, the filter bank from 90.7 ps on 166
+# to 156.7 ps on 218 (limit 60 ps at the typical corner). The builder's own clusters are
+# back; each clock gate stands at the middle of its registers before the tree is built.
 export CTS_GATES_TO_SINKS = 1
-# RAM clock pins join the register tree after it is built
+# clock gates at four times the drive that synthesis gave them (flow/pre_cts.tcl)
+export CTS_GATE_DRIVE = ICGx4
+# a clock gate with more than 16 registers or a span over 20 um is cloned (flow/pre_cts.tcl)
+export CTS_GATE_SPLIT = 16 20
+# RAM clock pins join the register tree after it is built, on a buffer of their own
+# beside each RAM (flow/post_cts.tcl): joined to a register leaf, they slowed it (run 024).
 export CTS_LATE_MACROS = fakeregfile_64x64
+export CTS_LATE_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# Hold repair before routing aims 25 ps above zero at both corners: a delay cell added
+# after the detailed route costs an incremental route that stopped on pins without access
+# (DRT-1231) on nets it had not touched (run 024).
+export HOLD_SLACK_MARGIN = 25
 
 # Hold repair may use the kit's delay cells: the gated branches of the filter bank's tree
 # arrive up to 100 ps after the ungated ones at the fast corner, and plain buffers took

@@ -21,14 +21,21 @@ export SUPPLY_PIN_PIECES = VDD 1.236 8.268 VSS 1.908 7.596
 export PLACE_DENSITY = 0.62
 
 # clock tree
-# Leaf clusters of at most 12 registers within 25 um, against the builder's 20 within
-# 50 um, hold the clock slew under 60 ps at the typical corner (35 slice pins at 76.7 ps in run 020),
-# and each clock gate stands at the middle of its registers before the tree is built.
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 25
+# Leaf clusters of 12 within 25 um (runs 022 and 023) did not hold the clock slew: the
+# slice went from 76.7 ps on 35 pins to 83.4 ps on 48, the filter bank from 90.7 ps on 166
+# to 156.7 ps on 218 (limit 60 ps at the typical corner). The builder's own clusters are
+# back; each clock gate stands at the middle of its registers before the tree is built.
 export CTS_GATES_TO_SINKS = 1
-# RAM clock pins join the register tree after it is built
+# clock gates at four times the drive that synthesis gave them (flow/pre_cts.tcl)
+export CTS_GATE_DRIVE = ICGx4
+# RAM clock pins join the register tree after it is built, on a buffer of their own
+# beside each RAM (flow/post_cts.tcl): joined to a register leaf, they slowed it (run 024).
 export CTS_LATE_MACROS = fakeregfile_128x64 fakeregfile_32x46
+export CTS_LATE_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# Hold repair before routing aims 15 ps above zero at both corners: a delay cell added
+# after the detailed route costs an incremental route that stopped on pins without access
+# (DRT-1231) on nets it had not touched (run 024).
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 # The repair on global-route parasitics aims 20 ps above the limit: the routed and
