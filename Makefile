@@ -65,3 +65,4 @@ include flow/flow.mk
 include flow/sim.mk
 include flow/checks.mk
 include flow/eco.mk
+include flow/handoff.mk

@@ -2,7 +2,34 @@ Pademelon-PIMC integration notes
 ================================
 
 Pademelon-PIMC is delivered as one hardened top, ``pimc_top``, which contains four placements of the hardened RLS slice ``pimc_slice`` and one hardened filter bank ``pimc_fbank``.
-This document gives what chip integration needs beyond the interface document: clocks and resets, the views, the floorplan and its derived sizes, scan, and the power grid.
+Its ports and registers are given in the interface document.
+
+Two revisions are delivered, and each level is handed over in both.
+They differ only in the period of ``core_clk`` in the functional mode.
+Neither revision is signed off, and the items still open are listed at the end of this document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``core_clk``
+     - routed databases
+     - functional SDC
+     - state
+   * - ``base``
+     - 1050.06 ps (952.32 MHz)
+     - ``build/LEVEL/results/asap7/LEVEL/base/6_final.*`` (``make closed-LEVEL``)
+     - ``constraints/LEVEL.func.sdc``
+     - routed and signed off with misses (slice run 022, filter bank run 023, top run 021)
+   * - ``eco``
+     - 1017.25 ps (983.04 MHz)
+     - ``build/LEVEL/results/asap7/LEVEL/eco/6_final.*`` (``make eco-rev-LEVEL``)
+     - ``eco/LEVEL.func.sdc``
+     - round scripts tried without detailed routing (run 022); no routed database
+
+The ECO revision is made from each level's closed base database by timing ECO rounds, which swap cells to a faster threshold flavour, resize them and add buffers, and route again only the nets of the cells that they change.
+The sign-off configuration holds every round to the base's ports, pin shapes, outline, clock tree, logic and cell placement, so the floorplan, pins, scan chains and power grid below are the same in both revisions.
+The rounds, their bounds and their checks are described in the ECO revision notes (``eco/README.rst``).
 
 Clocks and resets
 -----------------
@@ -16,7 +43,7 @@ Clocks and resets
      - used by
    * - ``core_clk``
      - ``clk``
-     - 1050.06 ps (952.32 MHz) in the base revision, 1017.25 ps (983.04 MHz) after the timing ECO
+     - 1050.06 ps (952.32 MHz) in the base revision, 1017.25 ps (983.04 MHz) in the ECO revision
      - everything except the APB slave side
    * - ``apb_clk``
      - ``apb_pclk``
@@ -32,8 +59,10 @@ Clock trees
 -----------
 
 Each partition builds its own tree, on M5 with ``BUFx4`` to ``BUFx12`` buffers.
-The RAMs' clock pins are taken off the clock net before the tree is built and joined afterwards to the leaf net of the nearest register, so that they hang on the register tree and not on a macro tree of their own.
-At the top the tree builder reads each partition's insertion delay from its Liberty view and reaches the partition's clock pin earlier by that amount, and the alignment RAM joins the register tree in the same way.
+The RAMs' clock pins are taken off the clock net before the tree is built and joined afterwards below the register tree, so that they do not get a macro tree of their own.
+In the partitions each RAM's clock pins get a ``BUFx8`` of their own beside the RAM, driven from the net that feeds the nearest register leaf (``CTS_LATE_MACRO_BUFFER``), because a RAM joined to the leaf itself slowed every register on it (run 024).
+The routed partitions of runs 022 and 023 were built before this change, with each RAM on a register leaf.
+At the top the tree builder reads each partition's insertion delay from its Liberty view and reaches the partition's clock pin earlier by that amount, and the alignment RAM joins the nearest register leaf.
 
 The filter bank's gated branches (ring, row and column gates of its analysis and synthesis buffers) arrive up to 100 ps after its ungated ones at the fast corner.
 Its hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (``HOLD_DELAY_CELLS``), which the platform's ``*xp*`` bar leaves out otherwise: they cut the hold buffers after the tree from 9,008 to 2,178 and let the repair after global routing finish (run 012).
@@ -44,7 +73,49 @@ Clock targets
 The specification sets no skew or insertion limits, so the project holds its trees to its own targets, which ``make clock-report-LEVEL`` checks at the slow and fast corners.
 A partition's insertion delay must stay under 525 ps (half the period), because the top's tree reaches the partition's clock pin earlier by that amount and its own registers sit about half a period from the root across the 476 µm die.
 The top's own registers may take up to 1,050 ps, and the skew between the registers of one clock must stay under 150 ps at every level.
+The check uses the same limits in the ECO revision, where half the period is 508.6 ps.
 The flat timing run (``make flat-sta``) also gives the skew between the registers on the two sides of each partition boundary.
+
+Clock latency at the partition pins
+-----------------------------------
+
+A partition's ``clk`` pin must be reached earlier than the top's own registers by the partition's insertion delay, so that the registers on both sides of a partition port are clocked together.
+The insertion delay at each corner is given by the partition's Liberty model in the hand-off folder (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
+The latency that the pin expects is therefore the mean latency of the top's registers less the partition's mean insertion delay.
+The top's drawn clock trunk (``flow/clock_trunk.tcl``) balances its groups on this rule, counting a partition as its pin's arrival plus the middle of its model's shortest and longest clock paths.
+
+.. list-table:: clock latency at the slow corner, base revision
+   :header-rows: 1
+
+   * - figure
+     - ``pimc_slice``
+     - ``pimc_fbank``
+     - run
+   * - mean insertion delay of the routed partition
+     - 269.2 ps
+     - 371.7 ps
+     - 021 (slice of run 020, filter bank of run 021)
+   * - largest insertion delay of the routed partition
+     - 316.9 ps
+     - 425.6 ps
+     - 021
+   * - latency expected at the pin, against the routed top's register mean of 878.4 ps
+     - 609.2 ps
+     - 506.7 ps
+     - 021
+   * - latency at the pin of the routed top
+     - 388.1 ps (slice 3) to 571.5 ps (slice 0)
+     - 465.4 ps
+     - 021
+   * - middle of the model's clock paths, clock-tree views
+     - 256.3 ps
+     - 390.3 ps
+     - 022
+
+The figures of run 021 come from ``make clock-report-pimc_top`` on the routed top, which was built before the drawn trunk; its pins were reached up to 221 ps early, and the top's skew check failed (open items).
+With the trunk the top's groups, partitions included, came within 15 ps of a target of 764.6 ps on placement parasitics (run 023), but no routed top with the trunk has had a clock report.
+The insertion delays of the routed slice of run 022 and filter bank of run 023 were not recorded, and the ECO revision has no models yet, so it has no figure.
+Its rounds keep the clock tree and its wires, but whether its insertion delays equal the base's has not been measured.
 
 Port timing
 -----------
@@ -76,17 +147,74 @@ The constraints in ``constraints/`` are arranged by clock and interface, in ps a
 Every port is registered at the top's edge.
 Every partition port is registered at the partition's edge on both sides, with only buffers between port and flop.
 The partition constraints give each partition's own part of a port path 30% of the period and the outside 70%: 40% for the route across the channel and 30% for the far partition's own part.
+The core-clock budgets are written in the SDC as shares of the period, so the ECO revision's functional SDC, which changes only the period, scales them with it, and the APB budgets stay as they are.
+The shift mode is the same in both revisions.
+
+.. list-table:: port budgets in the functional mode
+   :header-rows: 1
+
+   * - ports
+     - share
+     - base
+     - ECO
+   * - partition ports, outside part (input and output delay)
+     - 70%
+     - 735.0 ps
+     - 712.1 ps
+   * - partition ports, own part
+     - 30%
+     - 315.0 ps
+     - 305.2 ps
+   * - top ``tx_*``, ``rx_*`` (input delay)
+     - 45%
+     - 472.5 ps
+     - 457.8 ps
+   * - top ``clean_*`` (output delay)
+     - 40%
+     - 420.0 ps
+     - 406.9 ps
+   * - top ``scan_*`` except bit 44
+     - 30%
+     - 315.0 ps
+     - 305.2 ps
+   * - top ``apb_*`` and scan bit 44
+     - against ``apb_clk``
+     - 4.5 ns and 3 ns
+     - 4.5 ns and 3 ns
+   * - spread of the port registers' clock arrival about their mean (sign-off limit)
+     - 5%
+     - 52.5 ps
+     - 50.9 ps
+
+The core-clock budgets count from a register at the mean clock arrival of the port registers, which the constraints choose with ``at_mean_arrival`` from the sign-off command's ``/opt/signoff/sdc.tcl``.
+That file is sourced by every SDC and is not part of the hand-off, so the SDCs are read on a machine with the sign-off command installed.
 
 Views
 -----
 
-``make views`` writes, for each partition, the LEF abstract and Liberty views at the slow, typical and fast corners from the routed database and its extracted parasitics, each in a session with that corner alone and with the constraints read without port drivers.
-It also copies the routed netlist, SPEF and GDS beside them in ``build/LEVEL/views``.
-The top is placed and timed with these views, and its GDS takes the partitions' GDS in.
+``make handoff`` writes the views for chip integration of every level in both revisions into ``build/handoff/REVISION/LEVEL/`` (``REVISION`` is ``base`` or ``eco``).
+Each folder contains the GDS, the LEF abstract, Liberty models at the slow, typical and fast corners, the routed netlist, SPEF for each corner and the SDC of each mode; the file names are listed in the README (section Hand-off views).
+``make handoff-base`` writes the base revision alone, and ``make handoff-REVISION-LEVEL`` one folder.
+
+The target reads only the finished databases of the revision (``6_final.odb`` with its SPEF, GDS and netlist) and runs no flow stage, so a missing database stops it instead of routing the level again.
+It stops with an error on any input or output file that is missing or empty, and a level's folder replaces the previous one only when it is complete.
+It has not yet run on a routed database of either revision.
+
+Each Liberty model is written by ``flow/views.tcl`` in an OpenROAD session with that corner alone, on the routed database and its extracted parasitics, with the revision's functional SDC read without port driving cells.
+With several corners in one session every model would take the slow clock-to-output, and with the driving cells the model would count the clock port's driver into every arc.
+The top's models are timed with its partitions' models of the same revision, so the top's folder is written after theirs.
+The SPEF of each corner is the flow's own extraction (``6_final.spef``), since ASAP7 has a single extraction rule set.
+The functional SDC of the ECO revision is ``eco/LEVEL.func.sdc``, and the shift SDC is the same in both.
+The SDCs source ``constraints/pimc_common.tcl`` and ``constraints/LEVEL.tcl`` by relative path, and copies of both lie in the level's folder, so the SDCs are read from that folder.
+
+For its own build the top reads its partitions' views from ``build/LEVEL/views`` (``make views``) in the base revision and from ``build/LEVEL/eco_views`` (``make eco-views-LEVEL``) in the ECO revision.
+These are written by the same script, with the routed netlist, SPEF and GDS copied beside them, and the top's GDS takes the partitions' GDS in.
 The Liberty views carry each partition's clock insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``), which the top's clock tree subtracts at the partitions' clock pins.
-The views carry no transition or load limit on their pins, so the top's SDC sets the kit's transition limit (320 ps) for the whole design, and the top's repair and sign-off then see the edges at the partitions' inputs (up to 1.95 ns on the window write data before it was set, run 017).
+The timing model gives no transition limit on its pins, so the top's repair and sign-off did not see the edges at the partitions' inputs (up to 1.95 ns on the window write data, run 017).
+The top's SDC sets the kit's transition limit (320 ps) for the whole design, and ``flow/views.tcl`` adds the same limit to every input pin of each model (run 022).
 
 Each abstract blocks M1 to M6 over the partition's whole die, whether it is written from the clock-tree database or from the routed one (``flow/views.tcl`` marks those layers at two corners of the die for the session that writes it), so that the two abstracts are the same and the top never routes over a partition below M7.
+The top's abstract is written in the same way, with its routing layers up to M7 marked.
 The top can therefore be placed and routed on the clock-tree views (``VIEW_SOURCE=4_cts``) while its partitions are in detailed routing; its timing ECO and sign-off then read the routed views, whose clock latency differs.
 
 Timing ECO
@@ -173,6 +301,10 @@ The slice has 6,509 scan flops in its 8 chains and the filter bank 11,023 in its
 ASAP7's scan flop has only an inverted output, so every chain inverts at each stage.
 No chain ends on a synchronizer's first stage.
 
+Both revisions have the same chains, because the ECO rounds keep the logic and the place of every start cell; a hold buffer that a round adds on a chain's path does not change its order.
+``make scan-sim`` shifted every chain on the routed netlists of run 021 (8 of 8 at the slice, 12 of 12 at the filter bank, 52 of 52 at the top with its partitions).
+Since run 024 the top's chains are stitched after its stage registers are moved, and no shift simulation has run on such a top or on any ECO netlist.
+
 Power grid
 ----------
 
@@ -180,5 +312,102 @@ Partitions carry rails on M1 and M2 and straps on M5 and M6, with block pins on 
 The top adds M7 straps (0.544 µm, a pair every 10.8 µm) and an M8 and M9 mesh (1.9 µm straps, a pair every 5.4 µm), fed at bump points on M9.
 Sign-off assumes a bump on every point of a 50 µm grid, VDD and VSS in a checkerboard, each bump a 16 µm pad that feeds every M9 strap of its net under it along the pad's height (``scripts/bump_sources.py`` writes the points into ``signoff/pimc_top.toml``).
 A package with another bump map or pad needs the points written again.
-Each partition's supply pins are its M6 straps, each the width of the partition; the top lands its M7 straps on them.
+Each partition's supply pins are pieces of its M6 straps, cut under the top's M7 straps for both slice orientations (``flow/supply_pins.tcl``, run 022), and the top lands its M7 straps on them.
 The static IR-drop limit of 2.5% per rail is shared as 1.2% in each partition and 1.3% at the top.
+
+.. list-table:: static IR drop at sign-off, base revision
+   :header-rows: 1
+
+   * - level
+     - share
+     - worst drop
+     - other rail
+     - run
+   * - ``pimc_slice``
+     - 1.2%
+     - 1.03% on VSS
+     - 0.79% on VDD
+     - 022
+   * - ``pimc_fbank``
+     - 1.2%
+     - 1.08% (7.55 mV), rail not recorded
+     -
+     - 023
+   * - ``pimc_top``
+     - 1.3%
+     - 2.39% on VSS (**miss**)
+     - 2.21% on VDD (**miss**)
+     - 021
+
+The top's figure is from before the partitions' supply pins were cut at its M7 landings, and the worst sum of a partition's drop and the top's on one rail has not been measured on one build.
+The ECO revision has no IR-drop figure.
+
+Open items
+----------
+
+Every miss at sign-off stands in ``signoff/pending`` with its figure and run, and the items below are those that chip integration depends on.
+All figures are of the base revision; the ECO revision has no routed database, view or sign-off figure, and its rounds have run only as dry runs (run 022).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - run
+   * - ``pimc_slice:clocks``
+     - clock slew 83.4 ps against 60 ps on 48 of 6,509 clock pins at the typical corner, all near a RAM
+     - 022
+   * - ``pimc_slice:slack``
+     - hold −0.6 ps at the fast corner on one RAM write-data input; setup +6.5 ps; the hold ECO's route stopped on DRT-1231
+     - 022, 024
+   * - ``pimc_fbank:clocks``
+     - clock slew 156.7 ps against 60 ps on 218 of 11,023 clock pins; one port register 75.2 ps after the mean against 52.5 ps
+     - 023
+   * - ``pimc_fbank:slack``
+     - hold −28.0 ps at the fast corner on 68 endpoints and −12.4 ps at the slow corner on 11 stream inputs; output setup −28.6 ps on ``fwd_rx[16]``; the hold ECO's route stops on DRT-1231
+     - 023, 024
+   * - ``pimc_fbank:electrical``
+     - slew 333.7 ps against 320 ps on one scan input
+     - 023
+   * - ``pimc_top:slack``
+     - setup −132.6 ps and hold −113.8 ps at the last sign-off; run 023's routed top after one ECO round reads setup −59.2 ps and hold +6.6 ps in the flow's extraction, with its second round unfinished
+     - 021, 024
+   * - ``pimc_top:electrical``
+     - slew up to 1.298 ns against 320 ps on 166 pins at the last sign-off; none over in the flow's timing of run 023's routed top
+     - 021, 023
+   * - ``pimc_top:clocks``
+     - port-register skew 101.4 ps against 52.5 ps; the drawn trunk is routed but not signed off
+     - 021, 023
+   * - ``pimc_top:ir``
+     - static drop 2.39% on VSS and 2.21% on VDD against 1.3%; the cut partition pins are routed but not signed off
+     - 021, 023
+   * - ``pimc_top:levels``
+     - the partitions' sign-off runs are OPEN, not PASS
+     - 021
+   * - ``flat_sta``
+     - setup −224.1 ps into slice 2 and hold −89.6 ps on slice 1's read data into the top
+     - 021
+   * - ``clock_report``
+     - the top's core-clock skew 269.8 ps at the slow corner and 181.6 ps at the fast one against 150 ps
+     - 021
+   * - the top's global route against the routed partition views
+     - passes with the nets across the filter bank sent round its south end, at setup −211.1 ps after sizing
+     - 024
+   * - the partitions' clock slew, third attempt
+     - a buffer for each RAM's clock pins, with the builder's own clusters; no routed result
+     - 024
+   * - sums of IR drop per rail
+     - not measured on one build
+     -
+   * - scan shift and four-state simulation
+     - not run on the top since its chains are stitched after the stage moves
+     - 024
+   * - ``make signoff``
+     - not run as one command
+     -
+   * - ECO revision
+     - no routed round, ECO view, hand-off folder or sign-off run
+     - 022
+   * - hand-off views
+     - ``make handoff`` not yet run on a routed database of either revision
+     -

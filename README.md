@@ -76,6 +76,7 @@ make closed-pimc_slice # a level to GDS with its own ECOs after routing
 make views-pimc_slice  # a partition's views for the top (VIEW_SOURCE=4_cts before routing)
 make signoff           # every level from its sources to GDS and its sign-off run, then the project's scripts
 make eco-rev-pimc_slice eco-check-pimc_slice   # the ECO revision's rounds and their disturbance check
+make handoff           # hand-off views of both revisions from the routed databases (handoff-base alone)
 make scan-sim xprop-sim flat-sta clock-report-pimc_top check-layout-pimc_top
 ```
 
@@ -83,6 +84,21 @@ make scan-sim xprop-sim flat-sta clock-report-pimc_top check-layout-pimc_top
 The partitions' detailed routes need about 23 GB each and run one after the other on a 47 GB machine.
 In runs 020 to 022 a partition took about 45 minutes from synthesis to its clock tree, 25 to 40 minutes of global route with repair and 1 h 50 min to 2 h 10 min of detailed route on 7 threads; the top's detailed route took 50 minutes, an ECO round 55 minutes, and its whole sign-off run 1 h 29 min at 14 jobs.
 `make signoff` has not been run as one command.
+
+## Hand-off views
+
+`make handoff` writes the views for chip integration into `build/handoff/REVISION/LEVEL/` for each level and for both revisions (`base` and `eco`), from the routed databases `6_final.*` in the level's results folder of that revision.
+It reads no database that is missing and starts no flow stage, so it stops with an error until `make closed-LEVEL` and `make eco-rev-LEVEL` have written them; `make handoff-base` and `make handoff-eco-pimc_slice` write a part.
+A level's folder replaces the old one only when every file has been written and is not empty.
+
+| view | file | source |
+| --- | --- | --- |
+| layout | `LEVEL.gds` | `6_final.gds` |
+| abstract | `LEVEL.lef` | `flow/views.tcl` on `6_final.odb` |
+| timing models | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `flow/views.tcl`, one session a corner, on `6_final.odb` and `6_final.spef` with the revision's `func` SDC read without port drivers |
+| netlist | `LEVEL.v` | `6_final.v` |
+| parasitics | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | `6_final.spef`, the flow's one extraction, which serves every corner since ASAP7 has one extraction rule set |
+| constraints | `LEVEL.func.sdc`, `LEVEL.shift.sdc`, `constraints/pimc_common.tcl`, `constraints/LEVEL.tcl` | `constraints/`; the ECO revision's `func` SDC from `eco/` |
 
 ## Tools
 
