@@ -19,6 +19,9 @@ module pimc_top_basis (
   logic [14:2] step;
 
   logic signed [19:0] square_digit [4];
+  logic        [31:0] square_rows [5];
+  logic        [31:0] square_save;
+  logic        [31:0] square_carry;
   logic signed [31:0] square_sum;
   logic        [31:0] square_first;
   logic        [31:0] power;
@@ -92,15 +95,25 @@ module pimc_top_basis (
     square_digit[3] <= $signed(strobe_square) * $signed(strobe_square[15:12]);
   end
 
+  // The digit rows and the first part are reduced to two rows before the one addition,
+  // because synthesis gives every + a carry chain of its own.
   always_comb begin
-    square_sum = 32'(square_digit[0]);
-    for (int d = 1; d < 4; d++) begin
-      square_sum = square_sum + (32'(square_digit[d]) <<< (4 * d));
+    for (int d = 0; d < 4; d++) begin
+      square_rows[d] = 32'(square_digit[d]) <<< (4 * d);
     end
-    if (step[3]) begin
-      square_sum = square_sum + $signed(square_first);
-    end
+    square_rows[4] = step[3] ? square_first : '0;
   end
+
+  pimc_slice_csa #(
+    .ROWS (5),
+    .WIDTH(32)
+  ) u_square_tree (
+    .rows (square_rows),
+    .sum  (square_save),
+    .carry(square_carry)
+  );
+
+  assign square_sum = square_save + square_carry;
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
