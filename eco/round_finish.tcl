@@ -85,6 +85,28 @@ if {$largest > $eco_max_move_um} {
   error "eco round $eco_round: $largest_name moved $largest um, over $eco_max_move_um um"
 }
 
+# A round of threshold swaps alone keeps every wire: it stops on any other change, and
+# writes its database for the flow's fill step with no route.
+if {$::eco_swap_only} {
+  if {$added || $removed || $resized || $largest > 0} {
+    error "eco round $eco_round: a swap-only round added $added, removed $removed, resized $resized cells and moved one by $largest um"
+  }
+  set record [open $::env(RESULTS_DIR)/eco_r${eco_round}_except.txt w]
+  puts $record "  # round $eco_round swapped thresholds only: no cell moved, no net routed again"
+  close $record
+  eco_report "after the edits, wires as routed"
+  set results $::env(RESULTS_DIR)
+  if {$::env(ECO_REV_DRY_RUN)} {
+    write_db $results/eco_r${eco_round}_dry.odb
+    puts "eco round $eco_round: dry run, written to $results/eco_r${eco_round}_dry.odb"
+    exit 0
+  }
+  write_sdc -no_timestamp $results/5_1_grt.sdc
+  write_db $results/5_2_route.odb
+  puts "eco round $eco_round: $swapped threshold swaps, no route"
+  return
+}
+
 # names
 # New cells and nets take the round's prefix (eco_r1_ and so on), so that one pattern in
 # the sign-off's [frozen] table names them all.

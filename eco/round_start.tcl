@@ -72,4 +72,9 @@ set eco_start_cells [lindex [eco_cells $block] 0]
 # The global router follows every net that the edits change, and routes it at the end of
 # the round. It must start ahead of the first edit: a cell swapped before it stops the
 # session in the router's callback (signal 11 in addDirtyNet).
-global_route -start_incremental
+# A round of threshold swaps alone (::eco_swap_only, set by the round's script ahead of
+# this file) routes nothing, since a swap keeps every pin shape and the cell's place.
+if {![info exists ::eco_swap_only]} { set ::eco_swap_only 0 }
+if {!$::eco_swap_only} {
+  global_route -start_incremental
+}

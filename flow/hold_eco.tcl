@@ -182,6 +182,19 @@ proc take_wires_off {nets} {
 }
 take_wires_off $nets
 puts "hold_eco: [llength $added] cells added, wires taken off [dict size $nets] nets: [dict keys $nets]"
+# HOLD_ECO_ALL_WIRES = 1 takes every signal wire off and keeps the global route's guides,
+# so that the detailed route starts afresh everywhere, as the top's ECO rounds do (they
+# never stopped on DRT-1231); it costs a whole detailed route.
+if {[info exists ::env(HOLD_ECO_ALL_WIRES)] && $::env(HOLD_ECO_ALL_WIRES)} {
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set nets [$net getName] $net
+    incr all
+  }
+  puts "hold_eco: wires taken off every signal net ($all more)"
+}
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
 set drc_report $::env(REPORTS_DIR)/5_2_hold_eco_drc.rpt

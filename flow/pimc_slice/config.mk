@@ -53,9 +53,9 @@ export GRT_SETUP_MARGIN = 20
 export ECO_ROUNDS = 0
 export ECO_CLOCK_REPAIR = 1
 
-# Hold ECO after the detailed route (flow/hold_eco.tcl): one delay cell ahead of each
-# endpoint under 6 ps of hold in the flow's own timing. The routed slice missed hold at
-# sign-off by 0.6 ps on a history RAM's write data (-2.06 ps in the flow's timing), with
-# five more RAM inputs between 0.4 and 5.2 ps (run 022); flat timing reads hold inside a
-# block a few ps worse than the block alone.
-export HOLD_ECO_SELECT = 6
+# Hold ECO after the detailed route (flow/hold_eco.tcl): a delay cell ahead of each endpoint
+# that misses hold in the flow's own timing. With the repair before routing at 15 ps the
+# routed slice read hold +2.44 ps, with five RAM and scan inputs under 6 ps (run 025), and
+# a delay cell costs an incremental route that has stopped on DRT-1231 (run 024), so only
+# endpoints below zero are taken.
+export HOLD_ECO_SELECT = 0
