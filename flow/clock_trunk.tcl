@@ -271,7 +271,9 @@ proc trunk_add_delay {group} {
   if {$master eq "NULL"} { error "clock trunk: no master $::env(CTS_TRUNK_DELAY_BUFFER)" }
   set name [$head getName]_delay_[llength $delays]
   set input [[$head findITerm A] getNet]
-  set output [odb::dbNet_create $block $name]
+  # a net named as its driver stops the netlist's reader (Yosys: a cell and a signal of
+  # one name, run 025)
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$head findITerm A] disconnect
   lassign [$head getLocation] x y

@@ -19,18 +19,18 @@ pimc_slice,bench_cycles,27400
 pimc_slice,bench_refresh_cycles,384
 pimc_slice,bench_sample_cycles,3
 pimc_slice,bench_update_cycles,91
-pimc_slice,cell_area_um2,9679.25
+pimc_slice,cell_area_um2,9869.61
 pimc_slice,core_area_um2,18874.7
 pimc_slice,die_area_um2,19475.4
 pimc_slice,excepted_endpoints,0
 pimc_slice,exceptions,2
-pimc_slice,hold_slack_ns,-0.000617
+pimc_slice,hold_slack_ns,0.004114
 pimc_slice,period_ns,1.05006
-pimc_slice,power_mw,52.5668
-pimc_slice,setup_slack_ns,0.006539
+pimc_slice,power_mw,54.6191
+pimc_slice,setup_slack_ns,0.011221
 pimc_slice,synth_cells,72445
 pimc_slice,timed_endpoints,26746
-pimc_slice,wire_length_um,385854
+pimc_slice,wire_length_um,387121
 pimc_top,bench_cycles,27400
 pimc_top,bench_refresh_cycles,384
 pimc_top,bench_sample_cycles,3

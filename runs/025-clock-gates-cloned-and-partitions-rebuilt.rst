@@ -1,0 +1,123 @@
+025: the partitions' clock trees at the slew's cause, hold repaired before routing, every level rebuilt on a new machine
+====================================================================================================================
+
+The machine was replaced before this run, so its build folder started empty and every level was built again from the committed files.
+Commits: the clock-tree and hold changes ``31f5b18``; ``make handoff`` ``89452c7``.
+
+CI on ``0cbbcb0``
+-----------------
+
+``.ci/run`` from a fresh clone with an empty HOME passed in 14 min 41 s, beside both partitions' synthesis and placement.
+
+The partitions' clock trees
+---------------------------
+
+Three changes, each at a cause read in run 024 or in this run:
+
+- Each RAM's clock pins get a buffer of their own (BUFx8), driven from the net above the nearest register leaf, instead of joining that leaf (``CTS_LATE_MACRO_BUFFER`` in ``flow/post_cts.tcl``).
+- Clock gates come from synthesis as ICGx1 and the repair never sizes them (``ICG*`` is barred from its choice), so ``flow/pre_cts.tcl`` gives every gate the x4 drive, with its threshold kept (50 gates in the slice, 71 in the filter bank).
+- The builder's own leaf clusters are back: 12 within 25 µm made both partitions worse after routing (runs 022 and 023).
+
+A probe on the clock-tree databases (estimated wires, typical libraries; ``/var/cache`` script, not committed) read the register clock pins of the filter bank after the first two changes::
+
+   register clock pins: 11026, worst 86.908936
+   clock pins over 30 ps: 841 on 102 nets
+     clknet_2_3_0_u_analysis.g_bank[0].u_buffer.g_row[1].g_col[1].entry_clk BUFx12_ASAP7_75t_L 13 86.908936
+   clknet_2_3_0_u_analysis.g_bank[0].u_buffer.g_row[1].g_col[1].entry_clk: 14 pins x 16.567-42.693 y 142.155-185.9, driver inputs slew 24.187479
+   clknet_2_1_0_u_synthesis.u_buffer.g_row[1].g_col[2].entry_clk: 17 pins x 28.285-69.595 y 74.66-151.34, driver inputs slew 28.433424
+
+The worst leaves all hang under the buffers' entry gates, and a leaf of 14 to 17 registers spans up to 41 by 77 µm: one gate's registers lie scattered over their buffer's area, and the tree under it is too shallow to gather them.
+The slice had none over 30 ps but its four RAM clock buffers (46 ps).
+``flow/pre_cts.tcl`` now clones a gate whose registers number more than 16 or span more than 20 µm, halving them along the longer side, with the same clock, enable and test enable on every copy (``CTS_GATE_SPLIT = 16 20``, filter bank only); the clock gates then move to the middle of their registers as before::
+
+   clock gates sized to ICGx4: 71
+   clock gates split by place: 731 copies of 71 gates
+   clock gates moved to their registers: 802
+
+and the same probe read::
+
+   register clock pins: 11026, worst 45.959442
+   clock pins over 30 ps: 3 on 3 nets
+     clknet_ram_0 BUFx8_ASAP7_75t_L 1 45.959442
+
+These are estimates before routing; the sign-off figure comes from the routed and extracted database below.
+
+Hold before routing
+-------------------
+
+A delay cell added after the detailed route costs an incremental route, which stopped on pins without access point on nets that it had not touched at both partitions (DRT-1231, run 024).
+The repair after the tree and at global route now aims at 15 ps of hold in the slice and 25 ps in the filter bank (``HOLD_SLACK_MARGIN``), 10 ps before.
+
+.. list-table:: the partitions at global route (flow's timing, slow and fast corners)
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - filter bank
+   * - setup WNS after the repair
+     - +20.0 ps (margin 20 ps)
+     - +0.04 ps, −1.05 ps after the hold buffers
+   * - hold WNS after the repair
+     - +15.0 ps (70 delay cells)
+     - +25.0 ps (913 delay cells)
+
+The slice routed and signed off
+-------------------------------
+
+``make NUM_CORES=7 final-pimc_slice`` routed the slice in detail with no violation in 55 minutes (2 h 11 min in run 022)::
+
+   Elapsed time: 55:18.50[h:]min:sec. CPU time: user 20737.99 sys 605.46 (643%). Peak memory: 23317904KB.
+
+On the routed and extracted slice the flow read setup −0.42 ps and hold +2.44 ps.
+A dry run of the hold ECO (``HOLD_ECO_DRY_RUN=1``) found five endpoints under 6 ps and none under zero, so the slice's hold ECO now takes only endpoints below zero (``HOLD_ECO_SELECT = 0``) and added nothing.
+The threshold-swap ECO took one cell::
+
+   vt_eco: swapped _126799_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_SL
+   vt_eco: after 1 swaps: setup 11.22 ps, hold 2.44 ps
+
+``signoff run signoff/pimc_slice.toml -j 6 --record`` then failed only on its two pending rows, under which nothing failed any more, and with the rows taken off the whole run (``-j 5``, 30 min) gave::
+
+   SIGNOFF PASS pimc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: the slice at sign-off
+   :header-rows: 1
+
+   * - figure
+     - run 022
+     - run 025
+   * - setup, SS
+     - +6.5 ps
+     - +11.2 ps
+   * - hold, FF
+     - −0.6 ps
+     - +4.1 ps (a history-RAM write-data input)
+   * - clock slew, TT
+     - 83.4 ps on 48 pins
+     - 29.3 ps, none over 60 ps
+   * - port-register skew, SS
+     - within 52.5 ps
+     - 35.9 ps
+   * - static IR drop, VDD and VSS
+     - 0.79% and 1.03%
+     - 0.63% and 0.67%, worst at the RAM clock buffers
+   * - power, workload at TT
+     - 54.6 mW
+     - 54.6 mW
+   * - signal slew, worst
+     - under 0.32 ns
+     - 0.295 ns
+
+The hold margin is thin (4.1 ps), and flat timing reads a block's hold a few ps worse than the block alone; ``make flat-sta`` has not run on this slice.
+
+The slice's ECO revision
+------------------------
+
+At 1017.25 ps the slice started at −21.6 ps (110 endpoints).
+The resizer's swap move stopped the round in the global router's callback on the routed database (signal 11 in ``addDirtyNet``), so the slice's round (``eco/pimc_slice_r1.tcl``) swaps cells through the database, on the worst path, the slowest stage that has an SLVT flavour, and routes nothing (``::eco_swap_only``; ``eco/round_finish.tcl`` stops if a cell was added, removed, resized or moved)::
+
+   eco round 1, start at 1017.25 ps: setup WNS -21.59 ps, TNS -368.33 ps; hold WNS 4.11 ps, TNS 0.00 ps
+   eco round 1, after threshold swaps: setup WNS 5.12 ps, TNS 0.00 ps; hold WNS 4.11 ps, TNS 0.00 ps
+   eco round 1: 0 cells added, 0 removed, 0 resized, 194 threshold swaps (0.25% of 76618 standard cells); largest move 0.000 um (none)
+   eco round 1, end: SLVT share 19.2% (14676 of 76618 standard cells)
+
+``make eco-check-pimc_slice`` passed (194 cells changed, 0.25% against 3%; largest move 0 µm).
