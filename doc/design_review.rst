@@ -147,4 +147,4 @@ The status column gives the result on the design as committed with this table.
      - serious
      - The trunk runs from the channel between slices 0 and 1 down the west channel to a root south of the filter bank, and the chains to each group are balanced to within 15 ps (``flow/clock_trunk.tcl``).
      - the sign-off clock check (port skew) at SS and FF, and ``make clock-report-pimc_top``
-     - chains balanced to within 25.5 ps of each other at the clock tree (run 022); with chains of their own for the reset stages at the partition pins, group means from 750.1 to 774.9 ps at the clock tree, and the top routed in detail (run 023); sign-off and the clock report not yet run
+     - port-register skew 26.7 ps at SS against 52.5 ps and clock slew 48.4 ps at TT in the sign-off clock check, and the top's clock report at 65.9 ps (slow) and 47.8 ps (fast) against 150 ps, on a top placed and routed against both partitions' clock-tree views and timed with the slice's routed views, without its ECO rounds (run 025); a whole sign-off run of the final top has not run

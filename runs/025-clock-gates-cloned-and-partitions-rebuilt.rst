@@ -121,3 +121,28 @@ The resizer's swap move stopped the round in the global router's callback on the
    eco round 1, end: SLVT share 19.2% (14676 of 76618 standard cells)
 
 ``make eco-check-pimc_slice`` passed (194 cells changed, 0.25% against 3%; largest move 0 µm).
+
+A top on the slice's routed views: a partial sign-off run
+----------------------------------------------------------
+
+While the filter bank was routed, the top was placed, given its tree and routed against the slice's clock-tree views and the filter bank's (``make -o views-pimc_slice -o views-pimc_fbank NUM_CORES=4 grt-pimc_top``, then ``droute-pimc_top``, 58 min at 4 threads, 12.2 GB), and finished without its ECO rounds (``make ECO_ROUNDS=0 eco-pimc_top``; the GDS merge stopped, since clock-tree views have no layout).
+The slice's views had been replaced by its routed ones by the time of the sign-off run below.
+At global route the worst setup path was the basis generator's squared magnitude (−42.4 ps after sizing, ``u_basis.square_digit[0][11]`` to ``u_basis.square_first[30]``, 27 SLVT cells, launch and capture on neighbouring leaves of the west branch with 24.7 ps of skew after the common-path credit): each ``+`` of ``square_sum`` had its own carry chain, up to five in series.
+The sum is now reduced by carry-save to two rows and added once (``rtl/pimc_top_basis.sv``, ``c558555``); on the synthesized netlist the path went from −41.1 ps (28 cells) to +309.3 ps (20 cells), proved equal to the previous module by Yosys (1,730 points), with the top's lock, design, bench, coverage and mutant checks passing as before.
+
+``signoff run signoff/pimc_top.toml --only ir,electrical,clocks,slack -j 3`` on that top (old basis RTL, no ECO round)::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 61 pins over; worst _35766_/A 0.5511 ns (at most 0.32)
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/SS: -0.017486 ns (at least 0), u_basis.square_digit[1][11]$_DFF_P_/QN to u_basis.square_first[30]$_DFFE_PP_/D; 8 of 6941 endpoints miss
+         fail hold/func/FF: -0.013973 ns (at least 0), tx_tdata[7] to u_input.tx_data_q[7]$_DFF_P_/D; 60 of 6891 endpoints miss
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row pimc_top:clocks: remove the row
+
+The clocks pass: port-register skew 26.7 ps at SS against 52.5 ps (101.4 ps in run 021), clock slew 48.4 ps at TT.
+``make clock-report-pimc_top`` on the same top passed: core-clock skew 65.9 ps at the slow corner and 47.8 ps at the fast one against 150 ps (269.8 and 181.6 ps in run 021), and each slice's mean insertion at its pin within 17 ps of the top's register mean at the fast corner.
+The drop analysis first stopped in the netlist reader on 95 trunk delay buffers that shared their output net's name (``clk_branch_east_buf_0_delay_0``); ``flow/clock_trunk.tcl`` now names those nets with a suffix.
+With the nets renamed in a copy it stopped again, for want of the filter bank's layout in its clock-tree views, so the top's drop is not measured in this run.
+The slew misses are on nets that the top's ECO rounds repair, and the input hold misses are the rounds' hold repair's; neither ran here.
+``pimc_top:clocks`` is off the pending list.
