@@ -146,3 +146,14 @@ The drop analysis first stopped in the netlist reader on 95 trunk delay buffers 
 With the nets renamed in a copy it stopped again, for want of the filter bank's layout in its clock-tree views, so the top's drop is not measured in this run.
 The slew misses are on nets that the top's ECO rounds repair, and the input hold misses are the rounds' hold repair's; neither ran here.
 ``pimc_top:clocks`` is off the pending list.
+
+The filter bank's first detailed route, killed
+----------------------------------------------
+
+The filter bank's detailed route (``make NUM_CORES=7 final-pimc_fbank``) started when the slice's ended, and ran for 1 h 49 min to its second optimization iteration (3,783 violations after the first); the top's detailed route (12 GB) and a sign-off run beside it took the machine past its 47 GB, and the kernel killed the router::
+
+   Out of memory: Killed process 11551 (openroad.bin) total-vm:25272388kB, anon-rss:24782184kB
+   Command terminated by signal 9
+   Elapsed time: 1:48:38[h:]min:sec. CPU time: user 43506.32 sys 468.86 (674%). Peak memory: 25021068KB.
+
+The top's route was stopped and the filter bank's started again at 8 threads, alone beside sign-off runs.

@@ -71,3 +71,7 @@ load_ff = 4.0
 what = "unread_input"
 names = ["rep0_band", "rep1_band", "rep2_band", "rep3_band"]
 reason = "band numbers from the slices, checked only by a simulation assertion of the replica order"
+
+# the workload runs at the revision's period
+[power]
+workload = "test=workload +period_ns=1.01725"

@@ -58,3 +58,7 @@ output_pct = [0, 70]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# the workload runs at the revision's period
+[power]
+workload = "test=workload +period_ns=1.01725"
