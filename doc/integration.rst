@@ -111,9 +111,22 @@ The top's drawn clock trunk (``flow/clock_trunk.tcl``) balances its groups on th
      - 256.3 ps
      - 390.3 ps
      - 022
+   * - mean insertion delay of the routed partition (slice signed off)
+     - 270.6 ps (139.4 ps at the fast corner)
+     - not measured
+     - 025
+   * - latency expected at the pin, against the top's register mean of 750.0 ps
+     - 479.4 ps
+     - not measured
+     - 025
+   * - latency at the pin of a top balanced to clock-tree views
+     - 497.2 ps (slice 2) to 506.8 ps (slice 0)
+     - 391.1 ps
+     - 025
 
 The figures of run 021 come from ``make clock-report-pimc_top`` on the routed top, which was built before the drawn trunk; its pins were reached up to 221 ps early, and the top's skew check failed (open items).
 With the trunk the top's groups, partitions included, came within 15 ps of a target of 764.6 ps on placement parasitics (run 023), but no routed top with the trunk has had a clock report.
+In run 025 the top was balanced to the slice's clock-tree view and timed with its routed one, so each slice's registers sat 17 to 27 ps after the top's mean at the slow corner; a top balanced to the routed views removes that offset.
 The insertion delays of the routed slice of run 022 and filter bank of run 023 were not recorded, and the ECO revision has no models yet, so it has no figure.
 Its rounds keep the clock tree and its wires, but whether its insertion delays equal the base's has not been measured.
 

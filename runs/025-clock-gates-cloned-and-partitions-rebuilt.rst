@@ -157,3 +157,37 @@ The filter bank's detailed route (``make NUM_CORES=7 final-pimc_fbank``) started
    Elapsed time: 1:48:38[h:]min:sec. CPU time: user 43506.32 sys 468.86 (674%). Peak memory: 25021068KB.
 
 The top's route was stopped and the filter bank's started again at 8 threads, alone beside sign-off runs.
+
+The slice's ECO revision signed off
+-----------------------------------
+
+The first whole sign-off run of the ECO database (``signoff run signoff/pimc_slice_eco.toml -j 4 --record``) failed on two counts: its ``[frozen]`` table excepted ``eco_r*``, which matched nothing since the round adds no cell, and the power check refused a workload clocked at the base's 1.05 ns against a mode signed off at 1.0172 ns (the drop check then had no power).
+The table now lists no exception, and each revision's configuration passes the bench its period (``power.workload = "test=workload +period_ns=1.01725"``).
+The next whole run (``-j 5``, 25 min)::
+
+   SIGNOFF PASS pimc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: the slice's two revisions at sign-off
+   :header-rows: 1
+
+   * - figure
+     - base, 1050.06 ps
+     - ECO, 1017.25 ps
+   * - setup, SS
+     - +11.2 ps
+     - +5.1 ps
+   * - hold, FF
+     - +4.1 ps
+     - +4.1 ps
+   * - port-register skew, SS
+     - 35.9 ps (limit 52.5 ps)
+     - 35.9 ps (limit 50.9 ps)
+   * - static IR drop, VDD and VSS
+     - 0.63% and 0.67%
+     - 0.65% and 0.69%
+   * - power, workload at TT
+     - 54.6 mW
+     - 56.2 mW
+   * - frozen items against the base
+     - 
+     - no change in ports, pins, outline, clock tree, logic, placement or the wires of M1, M2, M5 and M6

@@ -31,6 +31,22 @@ pimc_slice,setup_slack_ns,0.011221
 pimc_slice,synth_cells,72445
 pimc_slice,timed_endpoints,26746
 pimc_slice,wire_length_um,387121
+pimc_slice_eco,bench_cycles,27400
+pimc_slice_eco,bench_refresh_cycles,384
+pimc_slice_eco,bench_sample_cycles,3
+pimc_slice_eco,bench_update_cycles,91
+pimc_slice_eco,cell_area_um2,9869.61
+pimc_slice_eco,core_area_um2,18874.7
+pimc_slice_eco,die_area_um2,19475.4
+pimc_slice_eco,excepted_endpoints,0
+pimc_slice_eco,exceptions,2
+pimc_slice_eco,hold_slack_ns,0.004114
+pimc_slice_eco,period_ns,1.01725
+pimc_slice_eco,power_mw,56.2141
+pimc_slice_eco,setup_slack_ns,0.005124
+pimc_slice_eco,synth_cells,72445
+pimc_slice_eco,timed_endpoints,26746
+pimc_slice_eco,wire_length_um,387121
 pimc_top,bench_cycles,27400
 pimc_top,bench_refresh_cycles,384
 pimc_top,bench_sample_cycles,3
