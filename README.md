@@ -4,30 +4,28 @@ Pademelon-PIMC is the subband passive-intermodulation canceller of one receive p
 The top forms the third-order basis x·|x|² from the transmit stream and shifts it by the duplex offset, two critically sampled 16-band DFT analysis banks split the basis and the receive stream, an 8-tap complex RLS filter in each subband predicts the receive subband from the basis history, and a synthesis bank rebuilds the replica that the top subtracts from the delayed receive stream.
 The design is a hardened top (`pimc_top`) with four placements of the hardened RLS slice (`pimc_slice`) and one hardened filter bank (`pimc_fbank`), and 20 SRAM macros.
 
-**Base revision, 952.32 MHz: not signed off.** No level gives `SIGNOFF PASS`; every miss stands in `signoff/pending` with its figure, cause and run.
-**ECO revision, 983.04 MHz: not started.** Its round scripts, configurations and checks are in `eco/` and `signoff/*_eco.toml`, tried without detailed routing on the databases of runs 020 and 021.
+**Base revision, 952.32 MHz: not signed off.** `pimc_slice` gives `SIGNOFF PASS` (run 025, `7d380ec`); the filter bank and the top are open, and every miss stands in `signoff/pending` with its figure, cause and run.
+**ECO revision, 983.04 MHz: not signed off.** The slice's one round of threshold swaps meets 1017.25 ps in the flow's timing (run 025); the filter bank's and the top's rounds have not run on the rebuilt databases.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
 ![pimc_top's clock trunk and chains at global route (run 023): the clock enters at the channel between slices 0 and 1, runs down the west channel to a root south of the filter bank, and reaches the strips, the partition pins and the reset stages beside them along the channels](doc/images/pimc_top_clock_trunk.png)
 
 ## Status
 
-Every level has been taken from RTL to GDS with whole sign-off runs (run 021: slice and filter bank OPEN only on clock slew and IR drop, top OPEN on setup, hold, slew, port skew, IR drop and levels).
-At RTL freeze the limits were corrected (planned cells, the IR-drop split, die-area goals), and the fixes at the causes of run 021's misses were built (run 022):
+Closed:
 
-- the top's core reset reaches each region and partition pin through a stage of its own, and the register file's outputs and returns pass a register stage at the mouth of each vertical channel (`rtl/pimc_top.sv`, `rtl/pimc_top_mouth.sv`);
-- a drawn clock trunk from the west face to a root south of the filter bank, with balanced chains to the strips and partition pins (`flow/clock_trunk.tcl`);
-- M5 straps over every partition RAM, and partition supply pins cut at the top's M7 landings for both slice orientations (`flow/pdn_partition.tcl`, `flow/supply_pins.tcl`);
-- tighter leaf clusters and clock gates moved to their registers in the partitions, and the kit's 320 ps transition limit on the partitions' view inputs.
+- `pimc_slice`, base revision: every check of its whole sign-off run passes (run 025).
+- The top's clock structure: port-register skew 26.7 ps against 52.5 ps in the sign-off clock check and 65.9 ps of register skew in the project's clock report, on a top routed against clock-tree views (run 025).
+- The top's worst logic path (the basis generator's squared magnitude), reduced by carry-save in the RTL: +1.2 ps after sizing at global route, against −42.4 ps (run 025).
 
-The slice was routed again with these and signed off in a whole run: its IR drop now meets its share (1.03%), and it is open on clock slew (83.4 ps) and 0.6 ps of hold on one RAM input (run 022).
-The filter bank was routed and signed off without its ECOs (run 023): its IR drop meets its share (1.08%); it fails hold (the hold ECO stopped in its route), one output's setup by 28.6 ps and one slew, and its clock slew is worse (156.7 ps) with the tighter clusters, which missed at both partitions.
-The top's west channel is kept free of logic along slice 0's bus and its partition-pin reset stages have clock chains of their own (run 023).
-Run 024 made the post-route ECOs read port budgets as sign-off does, and found that the hold ECO's incremental detailed route stops on pins without access point on untouched nets (DRT-1231) at both partitions, so neither partition's hold ECO has landed.
-Against the filter bank's routed views the top's global route stops on nets across the filter bank (GRT-0232); the scan chains are now stitched after the stage moves and such nets are sent round the filter bank's south end (`flow/partition_crossings.tcl`); with that the global route passes at setup −211.1 ps after sizing (run 024). Run 023's routed top was taken through its two ECO rounds against the routed views; it has had no sign-off run since run 021.
+Open, each with its row in `signoff/pending`:
+
+- `pimc_fbank`: rebuilt with cloned clock gates and a 25 ps hold margin before routing, being routed (run 025); its last sign-off (run 023) missed hold, clock slew, one output's setup and one slew.
+- `pimc_top`: its ECO rounds, IR drop (2.39% against 1.3% in run 021, not measured since) and a whole sign-off run on the partitions' final views.
+- Flat timing across the hierarchy and the ECO revision of the filter bank and the top.
+
 The record of each run in `runs/` gives the commands, the reports and what was not run.
-
-The RTL is frozen: a later change needs a reason from a report, a review finding or a failing test, given in its commit message (the stages of run 022 give run 021's reports).
+The RTL is frozen: a later change needs a reason from a report, a review finding or a failing test, given in its commit message.
 
 ## Targets and measured results
 
@@ -35,27 +33,29 @@ Sign-off figures are at the slow corner with 5% OCV and 30 ps uncertainty, from 
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | slice +6.5 ps; filter bank −28.6 ps on one output (**miss**); top −132.6 ps on 99 endpoints at sign-off (**miss**), +48.8 ps routed in the flow's timing (023, no sign-off); flat −224.1 ps (**miss**) | slice 022 `57e7a7b`, filter bank 023 `7579e35`, others 021 `63d3fc9` |
-| hold, every corner | no violation | slice −0.6 ps on one RAM input (**miss**); filter bank −28.0 ps on 68 endpoints, no hold ECO (**miss**); top −113.8 ps and −36.9 ps on scan outputs (**miss**); flat −89.6 ps (**miss**) | slice 022 `57e7a7b`, filter bank 023 `7579e35`, others 021 `63d3fc9` |
-| core clock, ECO revision | 983.04 MHz (1017.25 ps) | dry runs only, no sign-off | 022 `d02c4b1` |
-| stream throughput | one sample in 3 cycles | 3.00 cycles | `test=workload`, 022 `ce30dbe` |
-| update of a subband | at most 96 cycles | 91 cycles | `test=workload`, 022 `ce30dbe` |
-| refresh of every subband | at most 384 cycles | 384 cycles | `test=workload`, 022 `ce30dbe` |
-| function | bit-exact with the reference model | 12 sign-off runs pass at every level, and `test=reset_phase` through `make bench-run` | 022 `ce30dbe` |
-| coverage | 90% of lines and branches | top 99.36%, 98.57%; slice 98.91%, 97.31%; filter bank 99.72%, 99.57% | 022 `ce30dbe` |
-| mutants | caught, survivors explained | top 28 of 30, slice 27, filter bank 26; survivors in `tb/README.rst` | 022 `ce30dbe` |
+| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | slice +11.2 ps; filter bank −28.6 ps on one output (**miss**); top −132.6 ps on 99 endpoints (**miss**); flat −224.1 ps (**miss**) | slice 025 `7f26d21`, filter bank 023 `7579e35`, others 021 `63d3fc9` |
+| core clock, ECO revision | 983.04 MHz (1017.25 ps) | slice +5.1 ps, `SIGNOFF PASS`; filter bank and top not run | slice 025 `374eba7` |
+| hold, every corner | no violation | slice +4.1 ps (both revisions); filter bank −28.0 ps on 68 endpoints (**miss**); top −113.8 ps (**miss**); flat −89.6 ps (**miss**) | slice 025, filter bank 023, others 021 |
+| stream throughput | one sample in 3 cycles | 3.00 cycles | `test=workload`, 025 `c558555` |
+| update of a subband | at most 96 cycles | 91 cycles | `test=workload`, 025 `c558555` |
+| refresh of every subband | at most 384 cycles | 384 cycles | `test=workload`, 025 `c558555` |
+| function | bit-exact with the reference model | 12 sign-off runs pass at every level, and `test=reset_phase` through `make bench-run` | 025 `c558555` (top), 022 `ce30dbe` |
+| coverage | 90% of lines and branches | top 99.36%, 98.57%; slice 98.91%, 97.31%; filter bank 99.72%, 99.57% | top 025 `c558555`, others 022 `ce30dbe` |
+| mutants | caught, survivors explained | top 28 of 30, slice 27, filter bank 26; survivors in `tb/README.rst` | top 025, others 022 |
 | planned cells | slice 66,000, filter bank 59,000, top 20,000 | 66,395 (ceiling 1.5 ×), 58,623, 20,446 | 006, 007, 014 |
-| die area (goal) | slice 19,600, filter bank 20,250, top 153,500 µm² | 19,475, 20,131, 151,417 µm² | 022 |
+| die area (goal) | slice 19,600, filter bank 20,250, top 153,500 µm² | 19,475, 20,131, 151,417 µm² | slice 025, others 022 |
 | channels | at most 12 µm | 9.996 and 10.368 µm | 014 |
-| SLVT share | at most 32% of cells | slice 19.3%, filter bank 9.3%, top 7.0% | slice 022, others 021 (filter bank of 023 not measured) |
-| clock slew | 60 ps at the typical corner | slice 83.4 ps on 48 pins, filter bank 156.7 ps on 218 (**misses**); top passes | slice 022, filter bank 023, top 021 |
-| port-register skew | 5% of the period (52.5 ps) | filter bank 75.2 ps (**miss**); top 101.4 ps (**miss**) | filter bank 023 `7579e35`, top 021 `63d3fc9` |
-| signal slew | 320 ps | filter bank 333.7 ps on one pin (**miss**); top 1.298 ns on 166 pins at sign-off (**miss**), none over in the flow's timing of the routed top (023) | filter bank 023 `7579e35`, top 021 `63d3fc9` |
-| static IR drop | 1.2% per partition, 1.3% at the top | slice 0.79% VDD, 1.03% VSS; filter bank 1.08%; top 2.39% (**miss**); worst sums per rail not yet measured on one build | slice 022 `57e7a7b`, filter bank 023 `7579e35`, top 021 |
-| DRC, LVS | clean | pass at every level (DRC on the windows that the command draws) | 020, 021 |
+| SLVT share | at most 32% of cells | slice 18.9% (ECO 19.2%), filter bank 9.3%, top 7.0% | slice 025, others 021 |
+| clock slew | 60 ps at the typical corner | slice 29.3 ps; filter bank 156.7 ps on 218 pins (**miss**); top 48.4 ps | slice 025, filter bank 023, top 025 (partial run) |
+| port-register skew | 5% of the period (52.5 ps) | slice 35.9 ps; filter bank 75.2 ps (**miss**); top 26.7 ps | slice 025, filter bank 023, top 025 (partial run) |
+| signal slew | 320 ps | slice 295 ps; filter bank 333.7 ps on one pin (**miss**); top 551 ps on 61 pins before its ECO rounds (**miss**) | slice 025, filter bank 023, top 025 (partial run) |
+| static IR drop | 1.2% per partition, 1.3% at the top | slice 0.63% VDD, 0.67% VSS; filter bank 1.08%; top 2.39% (**miss**) | slice 025, filter bank 023, top 021 |
+| DRC, LVS | clean | slice passes; others pass at run 020 and 021 | slice 025, others 020, 021 |
 | scan chains | about 1,000 flops at most | 8, 12 and 52 chains, shift simulation passes | 021 |
 | four-state reset | no control output unknown | passes | 022 `ce30dbe` |
-| project clock report | skew ≤ 150 ps | slice 80.0 ps, filter bank 94.9 ps; top 269.8 ps (**miss**) | slice 022, others 021 |
+| project clock report | skew ≤ 150 ps | slice 58.5 ps; top 65.9 ps; filter bank 94.9 ps | slice and top 025, filter bank 021 |
+
+The top's figures marked partial come from a sign-off run of the clock, slack, slew and drop groups on a top routed against its partitions' clock-tree views, before its ECO rounds (run 025).
 
 ## Revisions
 
@@ -82,7 +82,7 @@ make scan-sim xprop-sim flat-sta clock-report-pimc_top check-layout-pimc_top
 
 `build/` holds every result and is never committed; each stage writes its database and a later stage restarts from it.
 The partitions' detailed routes need about 23 GB each and run one after the other on a 47 GB machine.
-In runs 020 to 022 a partition took about 45 minutes from synthesis to its clock tree, 25 to 40 minutes of global route with repair and 1 h 50 min to 2 h 10 min of detailed route on 7 threads; the top's detailed route took 50 minutes, an ECO round 55 minutes, and its whole sign-off run 1 h 29 min at 14 jobs.
+In run 025 the slice took 25 minutes from synthesis to its clock tree, 9 minutes of global route with repair and 55 minutes of detailed route on 7 threads (23.3 GB), and its whole sign-off run 25 to 30 minutes; the filter bank's detailed route takes about two hours (25 GB), and the top's 58 minutes on 4 threads (12.2 GB). A partition's detailed route beside the top's and a sign-off run exceeded the 47 GB machine (run 025).
 `make signoff` has not been run as one command.
 
 ## Hand-off views
@@ -103,7 +103,7 @@ A level's folder replaces the old one only when every file has been written and 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and GNU make.
-`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test` (31 min 20 s for `7579e35` from a fresh clone with an empty HOME, beside a partition's sign-off run; 25 min 33 s for `2bb72eb`).
+`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test` (33 min 58 s for `81d0e6c` from a fresh clone with an empty HOME, at low priority beside a partition's detailed route and a sign-off run; 14 min 41 s for `0cbbcb0`).
 
 ## Layout of the repository
 
