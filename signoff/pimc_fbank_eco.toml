@@ -26,19 +26,16 @@ name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # The ECO keeps the base's ports and pin shapes, outline and clock tree, the place of
-# every macro, tap and unchanged cell, and the supply rails and straps with the signal
-# wires beside them on the grid's layers. Each round names its new cells and nets eco_rN_,
-# and writes the entries for the start cells that it moved and the start nets that it
-# routed again to eco_rN_except.txt beside its database, to be added below.
+# every cell, and every wire: its first round swaps thresholds only (eco/pimc_fbank_r1.tcl)
+# and stops on any other change. A second round (eco/pimc_fbank_r2.tcl) names its new
+# cells and nets eco_r2_ and writes the entries for the start cells that it moved and the
+# start nets that it routed again to eco_r2_except.txt, to be added below.
 [frozen]
 start = "build/pimc_fbank/results/asap7/pimc_fbank/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["M1", "M2", "M5", "M6"]
-except = [
-  # cells and nets that the rounds added
-  "eco_r*",
-]
-reason = "the ECO rounds add buffers, move resized cells within 5 um and route again the nets of every changed cell"
+except = []
+reason = "threshold swaps keep every cell's place and pins"
 
 [[mode]]
 name = "func"
