@@ -191,3 +191,11 @@ The next whole run (``-j 5``, 25 min)::
    * - frozen items against the base
      - 
      - no change in ports, pins, outline, clock tree, logic, placement or the wires of M1, M2, M5 and M6
+
+The project's checks on the slice
+---------------------------------
+
+On the routed slice: ``make check-layout-pimc_slice`` passed (pins, routing layers up to M6, 76,413 routed nets, SLVT 18.9%), ``make clock-report-pimc_slice`` passed (skew 58.5 ps at the slow corner and 32.3 ps at the fast one, insertion 270.6 and 139.4 ps on average), and ``make scan-sim-pimc_slice`` shifted all eight chains correctly (Verilator, 86 s).
+``make xprop-sim`` passed on the RTL with the new basis sum (656 core cycles after reset, 200 outputs).
+``make handoff-base-pimc_slice handoff-eco-pimc_slice`` wrote both revisions' views of the slice; the two revisions' timing models are equal byte for byte, as expected if no swapped cell lies on a port path (not checked cell by cell).
+CI (``.ci/run`` from a fresh clone of ``81d0e6c`` with an empty HOME, at low priority beside the filter bank's route and a sign-off run) passed in 33 min 58 s.
