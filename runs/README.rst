@@ -560,3 +560,25 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      -
      -
 
+   * - 025
+     - slice
+     - ``7f26d21``
+     - rebuilt on a new machine: RAM clock buffers, gates at x4, hold margin 15 ps; routed in 55 min with no violation; one threshold swap; ``SIGNOFF PASS``; the ECO revision's round of 194 swaps, ``SIGNOFF PASS`` at 1017.25 ps (+5.1 ps)
+     - +11.2
+     - 0
+     - +4.1
+     - none
+     - 0
+     -
+     - 9,869.6
+   * - 025
+     - top
+     - ``0cbbcb0``
+     - against clock-tree views: global route −42.3 ps (basis adder chain; reduced by carry-save in RTL ``c558555``, +1.2 ps at global route); routed without ECO rounds, partial sign-off: clocks pass (port skew 26.7 ps), setup −17.5 ps, hold −14.0 ps at FF, slew 0.551 ns on 61 pins; clock report 65.9 ps
+     - −17.5
+     -
+     - −14.0
+     - none
+     - 0
+     -
+     -
