@@ -199,3 +199,18 @@ On the routed slice: ``make check-layout-pimc_slice`` passed (pins, routing laye
 ``make xprop-sim`` passed on the RTL with the new basis sum (656 core cycles after reset, 200 outputs).
 ``make handoff-base-pimc_slice handoff-eco-pimc_slice`` wrote both revisions' views of the slice; the two revisions' timing models are equal byte for byte, as expected if no swapped cell lies on a port path (not checked cell by cell).
 CI (``.ci/run`` from a fresh clone of ``81d0e6c`` with an empty HOME, at low priority beside the filter bank's route and a sign-off run) passed in 33 min 58 s.
+
+The filter bank's second detailed route
+---------------------------------------
+
+Started again at 8 threads beside sign-off runs only, the route converged slowly: 24,281 violations after the first pass, 3,783 after the first optimization iteration and 2,932 after the second (2 h 10 min in).
+Its finishing steps, the hold check (a dry run of the hold ECO, endpoints below zero only), the threshold swaps, the views, its sign-off run and its swap-only ECO round are queued behind it (``eco/pimc_fbank_r1.tcl``, with the earlier round of sizing, wire buffers and hold repair kept as round 2).
+None of them had run when this record was written, so the filter bank's figures stay those of run 023.
+
+Not done
+--------
+
+- The filter bank's sign-off on the rebuilt database, its ECO round and the ECO sign-off.
+- The top on the partitions' routed views: its clock tree, routes, ECO rounds and a whole sign-off run. The top's placement of this run (new basis RTL, the slice's routed views and the filter bank's clock-tree views) is kept in the build folder for its clock tree; its IR drop is not measured since run 021.
+- Flat timing (``make flat-sta``), the top's scan simulation and layout check, and ``make signoff`` as one command.
+- The clock-slew figures of the filter bank after routing: the 46 ps is an estimate before routing.
