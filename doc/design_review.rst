@@ -123,7 +123,7 @@ The status column gives the result on the design as committed with this table.
      - serious
      - 1.2% per partition and 1.3% at the top. Each RAM gets its own M5 straps every 1.08 µm, joined to M4 and M6 (``flow/pdn_partition.tcl``).
      - the sign-off drop check at each level against its share, and the sum of the two worst figures on each rail in the README
-     - slice 0.79% on VDD and 1.03% on VSS against 1.2% (run 022, passes); filter bank and top not yet measured with the new grids and pins
+     - slice 0.63% on VDD and 0.67% on VSS against 1.2% (run 025, signed off; 0.79% and 1.03% in run 022); filter bank 1.08% (run 023); the top not yet measured with the cut pins (its drop run needs the filter bank's routed layout)
    * - A2
      - Synthesis merges flops with equal inputs: the four slice reset stages had become one flop, and the new region and mouth stages would merge the same way.
      - serious
