@@ -200,17 +200,54 @@ On the routed slice: ``make check-layout-pimc_slice`` passed (pins, routing laye
 ``make handoff-base-pimc_slice handoff-eco-pimc_slice`` wrote both revisions' views of the slice; the two revisions' timing models are equal byte for byte, as expected if no swapped cell lies on a port path (not checked cell by cell).
 CI (``.ci/run`` from a fresh clone of ``81d0e6c`` with an empty HOME, at low priority beside the filter bank's route and a sign-off run) passed in 33 min 58 s.
 
-The filter bank's second detailed route
----------------------------------------
+The filter bank's second detailed route and sign-off
+----------------------------------------------------
 
-Started again at 8 threads beside sign-off runs only, the route converged slowly: 24,281 violations after the first pass, 3,783 after the first optimization iteration and 2,932 after the second (2 h 10 min in).
-Its finishing steps, the hold check (a dry run of the hold ECO, endpoints below zero only), the threshold swaps, the views, its sign-off run and its swap-only ECO round are queued behind it (``eco/pimc_fbank_r1.tcl``, with the earlier round of sizing, wire buffers and hold repair kept as round 2).
-None of them had run when this record was written, so the filter bank's figures stay those of run 023.
+Started again at 8 threads beside sign-off runs only, the route ended with no violation in 2 h 32 min (24,281 violations after the first pass, 3,783 and 2,932 after the first two optimization iterations)::
+
+   Elapsed time: 2:31:58[h:]min:sec. CPU time: user 68176.03 sys 669.78 (755%). Peak memory: 25969748KB.
+
+The flow read setup −4.03 ps and hold +5.87 ps; a dry run of the hold ECO found no endpoint below zero, and the threshold-swap ECO took 16 cells (setup +5.54 ps).
+``signoff run signoff/pimc_fbank.toml -j 6 --record`` then failed only on its three pending rows, under which nothing failed any more::
+
+   SIGNOFF FAIL pimc_fbank (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rows are off the pending list, and a whole run without them was started at the end of this record; its verdict is not in this record.
+
+.. list-table:: the filter bank at sign-off
+   :header-rows: 1
+
+   * - figure
+     - run 023
+     - run 025
+   * - setup, SS
+     - −28.6 ps on ``fwd_rx[16]``
+     - +6.8 ps (output setup +10.2 ps)
+   * - hold, FF and SS
+     - −28.0 ps on 68 endpoints, −12.4 ps on 11
+     - +8.7 ps and +19.8 ps
+   * - clock slew, TT
+     - 156.7 ps on 218 pins
+     - 27.0 ps, none over 60 ps
+   * - port-register skew, SS
+     - 75.2 ps
+     - 19.2 ps
+   * - signal slew, SS
+     - 333.7 ps on one pin
+     - 312.8 ps, none over
+   * - static IR drop, VDD and VSS
+     - 1.08%
+     - 1.06% and 1.17% (limit 1.2%)
+   * - power, workload at TT
+     - 
+     - 54.2 mW
+
+The filter bank's ECO round (threshold swaps alone) took 31 cells and stopped with no cell left to swap on its worst path, at −8.46 ps against 1017.25 ps (``make eco-check-pimc_fbank`` passed, 0.04% of cells, no move); the revision needs its second round (sizing, wire buffers, hold repair and a route of the changed nets), which has not run.
 
 Not done
 --------
 
-- The filter bank's sign-off on the rebuilt database, its ECO round and the ECO sign-off.
+- The filter bank's whole sign-off run without the pending rows (started, verdict not recorded), its second ECO round and the ECO sign-off.
 - The top on the partitions' routed views: its clock tree, routes, ECO rounds and a whole sign-off run. The top's placement of this run (new basis RTL, the slice's routed views and the filter bank's clock-tree views) is kept in the build folder for its clock tree; its IR drop is not measured since run 021.
 - Flat timing (``make flat-sta``), the top's scan simulation and layout check, and ``make signoff`` as one command.
 - The clock-slew figures of the filter bank after routing: the 46 ps is an estimate before routing.

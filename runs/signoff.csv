@@ -3,18 +3,34 @@ pimc_fbank,bench_cycles,27400
 pimc_fbank,bench_refresh_cycles,384
 pimc_fbank,bench_sample_cycles,3
 pimc_fbank,bench_update_cycles,91
-pimc_fbank,cell_area_um2,10255.3
+pimc_fbank,cell_area_um2,11379.8
 pimc_fbank,core_area_um2,19417.1
 pimc_fbank,die_area_um2,20131.1
 pimc_fbank,excepted_endpoints,0
 pimc_fbank,exceptions,2
-pimc_fbank,hold_slack_ns,-0.028016
+pimc_fbank,hold_slack_ns,0.008696
 pimc_fbank,period_ns,1.05006
-pimc_fbank,power_mw,48.4732
-pimc_fbank,setup_slack_ns,-0.028622
+pimc_fbank,power_mw,54.2396
+pimc_fbank,setup_slack_ns,0.006798
 pimc_fbank,synth_cells,62580
-pimc_fbank,timed_endpoints,45542
-pimc_fbank,wire_length_um,452065
+pimc_fbank,timed_endpoints,47002
+pimc_fbank,wire_length_um,466638
+pimc_fbank_eco,bench_cycles,27400
+pimc_fbank_eco,bench_refresh_cycles,384
+pimc_fbank_eco,bench_sample_cycles,3
+pimc_fbank_eco,bench_update_cycles,91
+pimc_fbank_eco,cell_area_um2,11379.8
+pimc_fbank_eco,core_area_um2,19417.1
+pimc_fbank_eco,die_area_um2,20131.1
+pimc_fbank_eco,excepted_endpoints,0
+pimc_fbank_eco,exceptions,2
+pimc_fbank_eco,hold_slack_ns,0.008696
+pimc_fbank_eco,period_ns,1.01725
+pimc_fbank_eco,power_mw,55.8688
+pimc_fbank_eco,setup_slack_ns,-0.008461
+pimc_fbank_eco,synth_cells,62580
+pimc_fbank_eco,timed_endpoints,47002
+pimc_fbank_eco,wire_length_um,466638
 pimc_slice,bench_cycles,27400
 pimc_slice,bench_refresh_cycles,384
 pimc_slice,bench_sample_cycles,3

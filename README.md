@@ -4,7 +4,7 @@ Pademelon-PIMC is the subband passive-intermodulation canceller of one receive p
 The top forms the third-order basis x·|x|² from the transmit stream and shifts it by the duplex offset, two critically sampled 16-band DFT analysis banks split the basis and the receive stream, an 8-tap complex RLS filter in each subband predicts the receive subband from the basis history, and a synthesis bank rebuilds the replica that the top subtracts from the delayed receive stream.
 The design is a hardened top (`pimc_top`) with four placements of the hardened RLS slice (`pimc_slice`) and one hardened filter bank (`pimc_fbank`), and 20 SRAM macros.
 
-**Base revision, 952.32 MHz: not signed off.** `pimc_slice` gives `SIGNOFF PASS` (run 025, `7d380ec`); the filter bank and the top are open, and every miss stands in `signoff/pending` with its figure, cause and run.
+**Base revision, 952.32 MHz: not signed off.** `pimc_slice` gives `SIGNOFF PASS` (run 025, `7f26d21`); the filter bank passes every check but awaits a whole run without its old pending rows, and the top is open, and every miss stands in `signoff/pending` with its figure, cause and run.
 **ECO revision, 983.04 MHz: not signed off.** The slice's one round of threshold swaps meets 1017.25 ps in the flow's timing (run 025); the filter bank's and the top's rounds have not run on the rebuilt databases.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
@@ -20,7 +20,7 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- `pimc_fbank`: rebuilt with cloned clock gates and a 25 ps hold margin before routing, being routed (run 025); its last sign-off (run 023) missed hold, clock slew, one output's setup and one slew.
+- `pimc_fbank`: rebuilt with cloned clock gates and a 25 ps hold margin before routing; its sign-off run failed only on three pending rows under which nothing failed (run 025), and the whole run without them has no recorded verdict yet.
 - `pimc_top`: its ECO rounds, IR drop (2.39% against 1.3% in run 021, not measured since) and a whole sign-off run on the partitions' final views.
 - Flat timing across the hierarchy and the ECO revision of the filter bank and the top.
 
@@ -33,9 +33,9 @@ Sign-off figures are at the slow corner with 5% OCV and 30 ps uncertainty, from 
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | slice +11.2 ps; filter bank −28.6 ps on one output (**miss**); top −132.6 ps on 99 endpoints (**miss**); flat −224.1 ps (**miss**) | slice 025 `7f26d21`, filter bank 023 `7579e35`, others 021 `63d3fc9` |
-| core clock, ECO revision | 983.04 MHz (1017.25 ps) | slice +5.1 ps, `SIGNOFF PASS`; filter bank and top not run | slice 025 `374eba7` |
-| hold, every corner | no violation | slice +4.1 ps (both revisions); filter bank −28.0 ps on 68 endpoints (**miss**); top −113.8 ps (**miss**); flat −89.6 ps (**miss**) | slice 025, filter bank 023, others 021 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | slice +11.2 ps; filter bank +6.8 ps; top −132.6 ps on 99 endpoints (**miss**); flat −224.1 ps (**miss**) | slice and filter bank 025 `c206dde`, others 021 `63d3fc9` |
+| core clock, ECO revision | 983.04 MHz (1017.25 ps) | slice +5.1 ps, `SIGNOFF PASS`; filter bank −8.46 ps after its swap round in the flow's timing (**miss**, round 2 not run); top not run | slice 025 `374eba7` |
+| hold, every corner | no violation | slice +4.1 ps (both revisions); filter bank +8.7 ps; top −113.8 ps (**miss**); flat −89.6 ps (**miss**) | partitions 025, others 021 |
 | stream throughput | one sample in 3 cycles | 3.00 cycles | `test=workload`, 025 `c558555` |
 | update of a subband | at most 96 cycles | 91 cycles | `test=workload`, 025 `c558555` |
 | refresh of every subband | at most 384 cycles | 384 cycles | `test=workload`, 025 `c558555` |
@@ -46,11 +46,11 @@ Sign-off figures are at the slow corner with 5% OCV and 30 ps uncertainty, from 
 | die area (goal) | slice 19,600, filter bank 20,250, top 153,500 µm² | 19,475, 20,131, 151,417 µm² | slice 025, others 022 |
 | channels | at most 12 µm | 9.996 and 10.368 µm | 014 |
 | SLVT share | at most 32% of cells | slice 18.9% (ECO 19.2%), filter bank 9.3%, top 7.0% | slice 025, others 021 |
-| clock slew | 60 ps at the typical corner | slice 29.3 ps; filter bank 156.7 ps on 218 pins (**miss**); top 48.4 ps | slice 025, filter bank 023, top 025 (partial run) |
-| port-register skew | 5% of the period (52.5 ps) | slice 35.9 ps; filter bank 75.2 ps (**miss**); top 26.7 ps | slice 025, filter bank 023, top 025 (partial run) |
-| signal slew | 320 ps | slice 295 ps; filter bank 333.7 ps on one pin (**miss**); top 551 ps on 61 pins before its ECO rounds (**miss**) | slice 025, filter bank 023, top 025 (partial run) |
-| static IR drop | 1.2% per partition, 1.3% at the top | slice 0.63% VDD, 0.67% VSS; filter bank 1.08%; top 2.39% (**miss**) | slice 025, filter bank 023, top 021 |
-| DRC, LVS | clean | slice passes; others pass at run 020 and 021 | slice 025, others 020, 021 |
+| clock slew | 60 ps at the typical corner | slice 29.3 ps; filter bank 27.0 ps; top 48.4 ps | partitions 025, top 025 (partial run) |
+| port-register skew | 5% of the period (52.5 ps) | slice 35.9 ps; filter bank 19.2 ps; top 26.7 ps | partitions 025, top 025 (partial run) |
+| signal slew | 320 ps | slice 295 ps; filter bank 312.8 ps; top 551 ps on 61 pins before its ECO rounds (**miss**) | partitions 025, top 025 (partial run) |
+| static IR drop | 1.2% per partition, 1.3% at the top | slice 0.63% VDD, 0.67% VSS; filter bank 1.06% VDD, 1.17% VSS; top 2.39% (**miss**) | partitions 025, top 021 |
+| DRC, LVS | clean | slice and filter bank pass; top passes at run 021 | partitions 025, top 021 |
 | scan chains | about 1,000 flops at most | 8, 12 and 52 chains, shift simulation passes | 021 |
 | four-state reset | no control output unknown | passes | 022 `ce30dbe` |
 | project clock report | skew ≤ 150 ps | slice 58.5 ps; top 65.9 ps; filter bank 94.9 ps | slice and top 025, filter bank 021 |
