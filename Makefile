@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: all test tables cases model-test model-long bench early signoff views project-checks
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+.PHONY: $(addprefix signoff-eco-,$(LEVELS))
 
 all: test
 
@@ -51,15 +52,27 @@ views: $(addprefix views-,pimc_slice pimc_fbank)
 $(addprefix signoff-,$(LEVELS)): signoff-%: closed-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$*
 
+# the ECO revision's runs, on the databases and views that make eco-rev leaves
+$(addprefix signoff-eco-,$(LEVELS)): signoff-eco-%:
+	signoff run signoff/$*_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$*_eco
+
 # The scripts run in a second make, which reads the routed netlists that the levels'
-# runs have written by then.
+# runs have written by then. The ECO revision follows in makes of its own: its rounds
+# with their checks (eco-rev, which keeps the partitions' detailed routes apart), its
+# sign-off runs, and the scripts on its databases.
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory project-checks
+	$(MAKE) --no-print-directory eco-rev
+	$(MAKE) --no-print-directory $(addprefix signoff-eco-,$(LEVELS))
+	$(MAKE) --no-print-directory project-checks-eco
 
-.PHONY: project-checks
+.PHONY: project-checks project-checks-eco
 project-checks: scan-sim xprop-sim flat-sta $(addprefix clock-report-,$(LEVELS)) $(addprefix check-layout-,$(LEVELS))
 
+project-checks-eco: flat-sta-eco $(addprefix clock-report-eco-,$(LEVELS)) $(addprefix check-layout-eco-,$(LEVELS))
+
 signoff-pimc_top: signoff-pimc_slice signoff-pimc_fbank
+signoff-eco-pimc_top: signoff-eco-pimc_slice signoff-eco-pimc_fbank
 
 include flow/flow.mk
 include flow/sim.mk

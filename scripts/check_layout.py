@@ -217,13 +217,18 @@ def check_stages(checks, block, settings):
                      f"{counts[first]} and {counts[second]} registers")
 
 
-def check_threshold(checks, block):
+def slvt_count(block):
+    """SLVT cells and all standard cells, taps, fillers, decaps and macros left out."""
     cells = [inst.getMaster().getName() for inst in block.getInsts()
              if not is_macro(inst) and not is_physical_only(inst.getMaster())]
-    fast = sum("_SL" in name for name in cells)
-    share = fast / len(cells) if cells else 1.0
-    checks.check("SLVT share", bool(cells) and share <= SLVT_MAX,
-                 f"{100 * share:.1f}% ({fast} of {len(cells)} standard cells, taps, fillers, decaps and macros "
+    return sum("_SL" in name for name in cells), len(cells)
+
+
+def check_threshold(checks, block):
+    fast, total = slvt_count(block)
+    share = fast / total if total else 1.0
+    checks.check("SLVT share", bool(total) and share <= SLVT_MAX,
+                 f"{100 * share:.1f}% ({fast} of {total} standard cells, taps, fillers, decaps and macros "
                  f"not counted), at most {100 * SLVT_MAX:.0f}%")
 
 

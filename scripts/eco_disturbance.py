@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Hold an ECO round's result to the ECO's bounds on cells added, changed and moved.
+"""Hold an ECO round's result to the ECO's bounds on cells added, changed and moved, and
+its end database to the SLVT cap.
 
 usage: eco_disturbance.py START_ODB END_ODB
 
 START_ODB is the database that the round read, END_ODB the one it wrote. Fill and decap
-cells, which the flow places again after every round, are left out of both. The figures
-are printed, and the exit status is 1 if a bound is broken and 2 if a database cannot be
-read.
+cells, which the flow places again after every round, are left out of both. The SLVT
+share is counted as check_layout.py counts it. The figures are printed, and the exit
+status is 1 if a bound or the cap is broken and 2 if a database cannot be read.
 """
 
 import math
@@ -20,7 +21,8 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", "-threads", "1", __file__, *sys.argv[1:]])
 
-from check_floorplan import is_macro, is_physical_only, load
+from check_floorplan import load
+from check_layout import SLVT_MAX, slvt_count
 
 # the specification's ECO bounds
 CHANGED_MAX_PCT = 3.0
@@ -34,7 +36,7 @@ def is_fill(master):
 
 
 def cells(block):
-    """name -> (master, x um, y um, standard cell) of every instance but fill."""
+    """name -> (master, x um, y um) of every instance but fill."""
     unit = block.getDbUnitsPerMicron()
     found = {}
     for inst in block.getInsts():
@@ -42,15 +44,8 @@ def cells(block):
         if is_fill(master):
             continue
         x, y = inst.getLocation()
-        standard = not is_macro(inst) and not is_physical_only(master)
-        found[inst.getName()] = (master.getName(), x / unit, y / unit, standard)
+        found[inst.getName()] = (master.getName(), x / unit, y / unit)
     return found
-
-
-def slvt_share(found):
-    standard = [master for master, _, _, is_standard in found.values() if is_standard]
-    fast = sum(master.endswith("_SL") for master in standard)
-    return fast, len(standard)
 
 
 def main():
@@ -60,10 +55,11 @@ def main():
     try:
         databases = [load(path) for path in paths]
         start, end = (cells(block) for _, block in databases)
+        shares = [slvt_count(block) for _, block in databases]
     except Exception as error:
         print(f"FAIL cannot read the databases: {error}")
         return 2
-    if not slvt_share(start)[1] or not slvt_share(end)[1]:
+    if not all(total for _, total in shares):
         print("FAIL a database holds no standard cells")
         return 2
 
@@ -73,8 +69,8 @@ def main():
     swapped = []
     largest, largest_name = 0.0, None
     for name in set(start) & set(end):
-        old_master, x0, y0, _ = start[name]
-        master, x1, y1, _ = end[name]
+        old_master, x0, y0 = start[name]
+        master, x1, y1 = end[name]
         if master != old_master:
             same_cell = FLAVOUR.sub("", master) == FLAVOUR.sub("", old_master)
             (swapped if same_cell else resized).append(name)
@@ -82,13 +78,12 @@ def main():
         if move > largest:
             largest, largest_name = move, name
 
-    base = slvt_share(start)[1]
+    base = shares[0][1]
     changed = len(added) + len(removed) + len(resized) + len(swapped)
     changed_pct = 100.0 * changed / base
     print(f"start {paths[0]}, end {paths[1]}")
     print(f"cells added {len(added)}, removed {len(removed)}, resized {len(resized)}, threshold swaps {len(swapped)}")
-    for label, share in (("start", slvt_share(start)), ("end", slvt_share(end))):
-        fast, total = share
+    for label, (fast, total) in zip(("start", "end"), shares):
         print(f"SLVT share at the {label} {100.0 * fast / total:.1f}% ({fast} of {total} standard cells)")
 
     failed = 0
@@ -103,6 +98,11 @@ def main():
         masters = [start[largest_name][0], end[largest_name][0]]
         where = f" ({largest_name}, {' to '.join(dict.fromkeys(masters))})"
     print(f"{verdict} largest move of a start cell: {largest:.3f} um{where}, at most {MOVE_MAX_UM:.0f} um")
+    fast, total = shares[1]
+    verdict = "PASS" if fast / total <= SLVT_MAX else "FAIL"
+    failed += verdict == "FAIL"
+    print(f"{verdict} SLVT share at the end: {100.0 * fast / total:.1f}% ({fast} of {total} standard cells), "
+          f"at most {100 * SLVT_MAX:.0f}%")
     return 1 if failed else 0
 
 

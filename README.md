@@ -73,7 +73,8 @@ make -j4 test          # what CI runs: model tests, lock, design, bench, coverag
 make grt-pimc_slice    # one level through global route (synth-, floorplan-, place-, cts-, grt-, route-, final-)
 make closed-pimc_slice # a level to GDS with its own ECOs after routing
 make views-pimc_slice  # a partition's views for the top (VIEW_SOURCE=4_cts before routing)
-make signoff           # every level from its sources to GDS and its sign-off run, then the project's scripts
+make signoff           # every level from its sources to GDS with its sign-off run and the project's scripts, then the
+                       # ECO revision's rounds with their checks, its sign-off runs and the scripts on its databases
 make eco-rev-pimc_slice eco-check-pimc_slice   # the ECO revision's rounds and their disturbance check
 make handoff           # hand-off views of both revisions from the routed databases (handoff-base alone)
 make scan-sim xprop-sim flat-sta clock-report-pimc_top check-layout-pimc_top
