@@ -74,9 +74,9 @@ The status column gives the result on the design as committed with this table, f
    * - C1
      - With a large ``P_INIT`` and eight equal taps, rounding of the stored P gave uᴴPu = −3, the γ clamp then turned k the wrong way and the weights diverged, while P stayed Hermitian and bounded.
      - serious
-     - The write-back adds 8 LSB to the diagonal, above the worst rounding error of one write-back. If g ≤ 0 nonetheless, the update writes nothing and reloads the band's P as ``P_INIT``·I, keeping w.
-     - ``test_long_run_hermitian`` checks uᴴPu > 0, ``test_reload_on_negative_g``
-     - pass
+     - The write-back adds 8 LSB to the diagonal, which covers the rounding of a typical write-back. When a regressor stays nearly the same for many updates while P is large against the signal, rounding (the downward halving for sh = −1 included) can still give g ≤ 0; the update then writes nothing, reloads the band's P as ``P_INIT``·I, keeps w and sets ``STATUS.P_RELOAD``.
+     - ``test_long_run_hermitian`` checks uᴴPu > 0 on its own regressors, ``test_reload_on_negative_g``
+     - pass; with a constant transmit sample at a band centre and small ``LAMBDA_SHIFT``, reloads occur 2 to 17 times in about 130 updates of a band
    * - C2
      - Weights loaded over APB after a reset or restart read as zero until a write-back that never comes while ADAPT is 0.
      - serious

@@ -120,7 +120,7 @@ Ports
      - one bit per chain: bits 0-7 slice 0, 8-15 slice 1, 16-23 slice 2, 24-31 slice 3, 32-43 filter bank, 44-51 top
 
 TVALID has no TREADY, so the streams cannot be stalled.
-A receive strobe fewer than three cycles after the previous accepted one is dropped, and so is every strobe before cycle 9 after reset.
+A receive strobe fewer than three cycles after the previous accepted one is dropped, and so is every strobe in cycles 3 to 8 after reset.
 
 Registers
 ---------
@@ -219,7 +219,7 @@ A write to ``WIN_Q`` writes the weight at that address with the staged I part an
 A read of ``WIN_I`` reads the weight at that address, returns its I part and stores its Q part in a staging register.
 A read of ``WIN_Q`` returns the staged Q part and touches no weight.
 A weight whose valid bit is clear reads as 0.
-The staging register of writes and the staging register of reads are separate.
+The staging register of writes and the staging register of reads are separate, and both reset to 0.
 Weight writes are accepted only while ``CTRL.ADAPT`` is 0; with ADAPT at 1 a ``WIN_Q`` write completes with ``PSLVERR`` and no effect, while a ``WIN_I`` write, which only stages, is accepted.
 Window reads are accepted at any time.
 
@@ -237,6 +237,7 @@ The core side answers with ``PSLVERR`` set, read data 0 and no effect:
 
 ``PSLVERR`` is therefore never given for an access that took effect.
 A register write takes effect 3 to 5 core cycles after the ``apb_pclk`` edge that samples ``PENABLE`` high (``APB_EFFECT`` in the specification).
+For a transfer whose ``PENABLE`` is sampled by one of the first two ``apb_pclk`` edges after ``apb_presetn`` rises, ``APB_EFFECT`` counts from the third edge, because the APB side is held in reset until then and ``PREADY`` stays low meanwhile.
 
 The core side reaches the slices through two register stages, one in the register file and one at the south end of each vertical channel, and hears back from them through one.
 The specification gives these latencies cycle by cycle (section "Register file"), counted from the core cycle in which the write takes effect or the access is decided:
@@ -257,6 +258,7 @@ The specification gives these latencies cycle by cycle (section "Register file")
    * - ``WIN_I`` read, until the core side answers
      - 9 and more while the weight port is busy
 
+A slot that starts at t + 4 or later, with t the cycle in which the write takes effect, uses a new ``CTRL.ADAPT``, ``LAMBDA_SHIFT``, ``P_INIT`` or ``UPD_FLOOR``, and one that starts at t + 3 does not.
 Register reads and refused accesses are answered in the cycle of the decision.
 The APB side then takes a few ``apb_pclk`` cycles to see the answer and raise ``PREADY``.
 
@@ -283,11 +285,11 @@ Outcomes where requests meet
    * - ``CTRL.ADAPT`` cleared while an update is in flight
      - The update finishes and writes its results. No further update starts.
    * - ``ALIGN_DELAY`` or ``CTRL.ENABLE`` changed while streaming
-     - The new value applies from the first strobe processed after the write takes effect. Samples already in the output stage keep the old value.
+     - The output stage reads both for strobe n at c(n) + 19, so a write that takes effect at t applies to strobe n when t < c(n) + 19. Samples already past that stage keep the old value.
    * - ``NCO_FREQ`` changed while streaming
      - The new step applies from the next strobe, with no phase jump.
    * - APB access and a core reset
-     - An access that the core side meets in reset, or finds open when the reset ends, completes with ``PSLVERR`` and no effect, after the core leaves reset. An access that had completed before the reset was asserted took effect, and the reset then clears it with everything else.
+     - An access that the core side meets in reset, or finds open when the reset ends, completes with ``PSLVERR`` and no effect, after the core leaves reset. An access that had completed before the reset was asserted took effect, and the reset then clears it with everything else. An access that the core side decided before the reset keeps that outcome, data and ``PSLVERR`` included, and the APB side takes it after the reset.
    * - APB reset during a transfer
      - The bridge drops the request. A write whose request had reached the core side can have taken effect although the transfer did not complete.
    * - receive strobe and transmit sample in the same cycle
@@ -309,7 +311,7 @@ Resets
      - none in the core; the APB side keeps its idle state
    * - ``apb_presetn`` alone
      - unaffected
-     - ``PREADY`` and ``PSLVERR`` are 0 during reset, an open transfer is dropped
+     - ``PREADY`` and ``PSLVERR`` are 0 from the first ``apb_pclk`` edge of the reset, an open transfer is dropped
      - every core register, stream and adaptation state
 
 After either reset ends, an access may start in the first ``apb_pclk`` cycle and a strobe may come in the first cycle that the stream rules allow.

@@ -52,6 +52,7 @@ There are two modes.
 In ``func`` both clocks run at their periods.
 In ``shift`` both run at 10 ns with ``scan_en`` held at 1.
 No clock is divided or generated other than at clock-gate outputs.
+An output at cycle X is the value on the port at the edge of cycle X (as ``clean_tvalid`` at c(n) + ``L_OUT``).
 
 ``rst_n`` and ``apb_presetn`` are asynchronous and active low at the ports.
 Each passes through its own ``pimc_reset_sync`` (two flops with asynchronous clear, released synchronously).
@@ -157,7 +158,7 @@ For a transmit sample x = (xi, xq), 16-bit each:
 #. ``m = xi² + xq²`` (unsigned, at most 2^31).
 #. ``p = x · m``, each part a 48-bit signed product.
 #. ``s = sat_24(p >> BASIS_SHIFT)``, with ``BASIS_SHIFT`` from 0 to 31.
-#. The NCO phase φ is a 32-bit accumulator. Strobe n uses φ_n, and φ_(n+1) = φ_n + ``NCO_FREQ`` modulo 2^32, with φ_0 = 0 after reset. A write to ``NCO_FREQ`` changes the step from the next strobe on and does not reset the phase.
+#. The NCO phase φ is a 32-bit accumulator. Strobe n uses φ_n, and φ_(n+1) = φ_n + ``NCO_FREQ`` modulo 2^32, with φ_0 = 0 after reset. A write to ``NCO_FREQ`` changes the step from the next strobe on and does not reset the phase. ``BASIS_SHIFT`` and ``NCO_FREQ`` are read for strobe n at c(n) + 1, so a write that takes effect at t < c(n) + 1 sets the shift of strobe n and the step from φ_n to φ_(n+1).
 #. The phase index is j = φ[31:22]. With quadrant q = j[9:8], k = j[7:0] and the quarter-wave table ``NCO_SINE[k] = round(16384·sin(2π(k+0.5)/1024))``, the sine and cosine are:
 
    .. list-table::
@@ -297,6 +298,7 @@ The update engine takes (u_0 … u_7, d, e) from a double-buffered snapshot.
 The capture buffer captures only passes of the band of the next update slot.
 A pass is captured at cycle p + ``T_CAP`` (p its start), replacing any earlier capture, and the capture is fresh when the pass started after the first weight write of the band's last update (so the pass used the newest weights).
 At the start of each slot the capture buffer becomes the working buffer, and an empty, stale capture buffer then follows the next slot's band.
+The swap comes first, so a capture in the cycle of a slot start goes to the new capture buffer, for the next slot.
 
 Update slots
 ~~~~~~~~~~~~
@@ -311,6 +313,7 @@ Update arithmetic
 ~~~~~~~~~~~~~~~~~
 
 λ = 1 − 2^−n with n = ``LAMBDA_SHIFT`` (4 to 12).
+An update uses the ``LAMBDA_SHIFT``, ``P_INIT`` and ``UPD_FLOOR`` that its slice holds at its slot start.
 All steps are exact unless a rounding is written.
 
 #. Energy: ``en = Σ_i ((ui_i >> 8)² + (uq_i >> 8)²)``, about uᴴu/2^16. The slot is idle when en is below ``UPD_FLOOR``. Only the upper 15 bits of each part enter the test, because the floor is a coarse threshold and full-width squares would cost two 23-bit squarers in every slice.
@@ -325,8 +328,9 @@ All steps are exact unless a rounding is written.
 #. P: for i ≤ j, ``D_ij = sat_19(shr(k_i·conj(π_j), sp))`` with ``sp = Er − 2·su − γx + 23``, ``N_ij = Mr[i][j] − D_ij``, ``Q_ij = N_ij + rnd(N_ij·(2^n + 1), 2n)`` (division by λ to within 2^−3n). The diagonal is forced real and loaded: ``Q_ii = (Re Q_ii + 8, 0)``. Each entry is ``ssat_18(Q_ij)``, whose symmetric range keeps the conjugate of every stored value representable. Entry (i, j) is written with its conjugate at (j, i), so the stored P is exactly Hermitian.
 #. State: ``E = Er``, ``pmag`` = OR of mag1 of both parts of every written entry with i ≤ j, ``p_init`` cleared once the last P word has been written.
 
-The diagonal load of 8 LSB exceeds the worst rounding error of one write-back (about 6 LSB along any u), so rounding alone cannot make P indefinite.
-If g ≤ 0 happens nonetheless, the band's P is reloaded rather than let k point the wrong way.
+The diagonal load of 8 LSB covers the rounding of a typical write-back, but not every case.
+When a regressor stays nearly the same for many updates while P is large against the signal, the rounding of the write-back and the downward rounding of the halving for sh = −1 can leave P indefinite along u, and g ≤ 0 then occurs with a nonzero regressor (2 to 17 times in about 130 updates of a band, with a constant transmit sample at a band centre and small ``LAMBDA_SHIFT``).
+The band's P is then reloaded rather than let k point the wrong way, its weights are kept and ``STATUS.P_RELOAD`` is set.
 
 Schedule of one update (two lanes)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,7 +390,7 @@ Restart
 
 ``CTRL.RESTART`` and a core reset restart every slice in one cycle.
 Restart aborts an update in flight with no further write, clears both snapshot buffers, sets ``p_init`` in every band and clears every weight valid bit.
-A filter pass that started before the restart is never captured.
+A filter pass that started before the restart or in its cycle is never captured.
 No filter pass or weight access waits for it.
 
 Adaptation on and off
@@ -412,6 +416,7 @@ Counters
      - largest number of cycles between the starts of two consecutive completed updates of one band
 
 ``CTRL.CLEAR``, ``CTRL.RESTART`` and reset clear all three and forget the previous update of every band.
+An update in flight at a clear counts in ``UPD_COUNT`` and ``UPD_CYCLES_MAX`` when it completes, and starts its band's next refresh interval.
 The two maxima saturate at 0xFFFF.
 A weight written through the window does not make a band's snapshot stale, so the first update after ADAPT is set again can use an error formed with the weights from before the write.
 
@@ -456,6 +461,8 @@ The slices' status outputs (``sts_busy``, ``sts_p_reload``), window acknowledges
      - t + 2
    * - counter read answered
      - t + 5
+   * - weight write, write of the weight macro, no update in flight
+     - t + 4
    * - weight write answered, no update in flight
      - t + 5
    * - weight read, read of the weight macro
@@ -468,6 +475,8 @@ A window request is a level that the register file holds until the acknowledge c
 The held write is decided in the slice from its own busy flag.
 The stages therefore change when a window access ends, never its outcome.
 A slice's status output set at cycle b is taken by the mouth stage at b + 1, so a ``STATUS`` read decided at b + 2 or later sees it, and ``STATUS.P_RELOAD`` is set at b + 2.
+``RX_OVERRUN`` and ``TX_UNDERRUN`` are set at c + 2 of the strobe's port cycle c, and ``TX_OVERRUN`` at c + 2 of the transmit sample's, so a ``STATUS`` read decided at c + 3 or later sees the bit and a clearing write decided at c + 2 or earlier leaves it set.
+A slot that starts at t + 4 or later uses a new ``CTRL.ADAPT``, ``LAMBDA_SHIFT``, ``P_INIT`` or ``UPD_FLOOR``, and one that starts at t + 3 does not.
 
 Timing constants
 ----------------
@@ -507,7 +516,7 @@ A change in one is a change of this specification.
      - cycles after the filter bank's port cycle of strobe 16(m+4) by which block m's replicas must be in
    * - ``APB_EFFECT``
      - 3 to 5
-     - core cycles from the ``apb_pclk`` edge that samples ``PENABLE`` high to the cycle in which a register write takes effect (4 when ``apb_pclk`` rises half a core period after a core edge)
+     - core cycles from the ``apb_pclk`` edge that samples ``PENABLE`` high to the cycle in which a register write takes effect (4 when ``apb_pclk`` rises half a core period after a core edge), counted from the third edge after ``apb_presetn`` rises when ``PENABLE`` is sampled by one of the first two
    * - ``L_SMP``
      - 15
      - cycles from a strobe's port cycle to its ``smp_valid`` at the filter bank's port
