@@ -42,7 +42,7 @@ early-pimc_top: synth-pimc_top
 	signoff run signoff/pimc_top.toml --early $(TOP_SYNTH_V) --out $(SIGNOFF_OUT)/pimc_top.early
 
 # what CI runs
-test: model-test bench bench-run early check-floorplan
+test: model-test bench bench-run early check-floorplan check-reset-cones
 
 check-floorplan-pimc_slice: ci-place
 

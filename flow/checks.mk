@@ -65,3 +65,8 @@ $(addprefix clock-report-eco-,$(CHECK_LEVELS)): clock-report-eco-%:
 
 $(addprefix check-layout-eco-,$(CHECK_LEVELS)): check-layout-eco-%:
 	$(PYTHON) scripts/check_layout.py $* $(call check_eco_odb,$*) --floorplan $(dir $(call check_odb,$*))2_floorplan.odb
+
+# flops without a reset that load from an asynchronously cleared reset stage, in the RTL
+.PHONY: check-reset-cones
+check-reset-cones:
+	$(PYTHON) scripts/check_reset_cones.py --build $(CHECKS_BUILD)/reset_cones $(CHECK_LEVELS)

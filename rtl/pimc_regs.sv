@@ -174,11 +174,16 @@ module pimc_regs (
   assign window_done = in_window && win_ack[window_slice];
   assign window_rdata = win_rdata[window_slice];
 
+  // The answer's data and error flag do not depend on rst_n, which its region stage
+  // clears asynchronously: only answer, and with it the single flop ack, is qualified by
+  // it. ack_error and ack_rdata follow the pending answer while no answer is held and keep
+  // it while ack is high, so whatever the phase of a reset's assertion, an ack that rises
+  // comes with the data and error flag of the same decision.
   always_comb begin
     answer = 1'b0;
     answer_error = 1'b0;
     answer_rdata = '0;
-    if (decide && rst_n) begin
+    if (decide) begin
       if (refuse) begin
         answer = 1'b1;
         answer_error = 1'b1;
@@ -189,8 +194,8 @@ module pimc_regs (
         end
       end
     end
-    if (window_done && rst_n && req_sync && !abandoned) begin
-      answer = 1'b1;
+    if (window_done) begin
+      answer = req_sync && !abandoned;
       if (window_counter && window_wide) begin
         answer_rdata = window_rdata[31:0];
       end else if (window_counter) begin
@@ -207,13 +212,13 @@ module pimc_regs (
   always_ff @(posedge clk) begin
     if (!req_sync) begin
       ack <= 1'b0;
-    end else if (answer) begin
+    end else if (answer && rst_n) begin
       ack <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (answer) begin
+    if (!ack) begin
       ack_error <= answer_error;
       ack_rdata <= answer_rdata;
     end
