@@ -86,9 +86,9 @@ The status column gives the result on the design as committed with this table, f
    * - C3
      - A transmit gap changed the pairing of transmit and receive samples for good, so a converged replica could add to the PIM.
      - serious
-     - The transmit buffer has an operating fill of two, and after reset, underrun or overrun it supplies zeros or discards entries until that fill is reached. Dropped strobes also consume a transmit sample.
-     - ``test=gap`` (pairing after the gap equals pairing before), ``test_tx_pairing_after_gap``
-     - pass
+     - The transmit buffer has an operating fill of two. A strobe that finds two entries or more discards down to two and takes the older, and one that finds fewer takes nothing, so the fill at a strobe returns to two after a gap, an underrun or overrun, or a missing, extra or dropped sample. Dropped strobes also consume a transmit sample.
+     - ``test=gap`` (pairing after the gap equals pairing before), ``test=pairing`` through ``make bench-run`` (a missing and an extra transmit sample and a dropped strobe), ``test_tx_pairing_after_gap``, ``test_tx_pairing_after_disturbance``
+     - pass; ``test=pairing`` fails with 992 output errors on the buffer that kept a fill of one or three
    * - C4
      - An update in flight when ADAPT was cleared wrote old w + ke* over a weight that software had written and seen acknowledged.
      - serious
@@ -133,9 +133,9 @@ The status column gives the result on the design as committed with this table.
    * - A3
      - Region reset stages built as plain flops delay assertion by one edge, so ``clean_tvalid`` could be 1 while ``rst_n`` is low, and a strobe or APB write could be accepted and then wiped.
      - serious
-     - Each stage is a ``pimc_reset_sync`` flop cleared by ``rst_n`` and loaded from the central synchronizer, and ``clean_tvalid`` is gated by the east stage.
-     - ``test=reset_phase``: ``rst_n`` asserted in every phase of the sample slot with the stream and APB busy, with an assertion that no port accepts or presents a transfer while ``rst_n`` is low
-     - ``test=reset_phase`` passes on the RTL with the stages and failed at four resets on the RTL before them (run 022)
+     - Each stage is a ``pimc_reset_sync`` flop cleared by ``rst_n`` and loaded from the central synchronizer, and ``clean_tvalid`` is gated by the east stage. Of an APB answer only the acknowledge is qualified by the south stage: its error flag and read data follow the pending answer while no answer is held, so a stage that clears in the window of the deciding edge cannot split them from the acknowledge.
+     - ``test=reset_phase``: ``rst_n`` asserted in every phase of the sample slot with the stream and APB busy, with an assertion that no port accepts or presents a transfer while ``rst_n`` is low; ``make check-reset-cones``: no flop without a reset but a single-flop decision loads through a cleared stage
+     - ``test=reset_phase`` passes on the RTL with the stages and failed at four resets on the RTL before them (run 022); ``check-reset-cones`` passes at every level and fails on the RTL before the acknowledge change, naming ``u_regs.ack_error`` and ``u_regs.ack_rdata`` (run 026)
    * - A4
      - Pin pieces cut at the M7 crossings of a plain slice miss the VSS straps of the mirrored slices 2 and 3, 1.344 µm away.
      - serious

@@ -131,25 +131,21 @@ In a cycle with both a transmit sample and a receive strobe, the strobe is serve
 .. list-table:: Transmit buffer, at each receive strobe (accepted or dropped)
    :header-rows: 1
 
-   * - state at the strobe
+   * - fill at the strobe
      - action
      - basis input
-   * - not primed, fill < 2
-     - nothing is removed
-     - 0
-   * - not primed, fill ≥ 2
+   * - 2 or more
      - the oldest entries are discarded until the fill is 2, ``primed`` is set, and the oldest entry is then removed
      - the removed entry
-   * - primed, fill ≥ 1
-     - the oldest entry is removed
-     - the removed entry
-   * - primed, fill = 0
-     - ``primed`` is cleared, ``STATUS.TX_UNDERRUN`` is set
+   * - 0 or 1
+     - nothing is removed, ``primed`` is cleared, and ``STATUS.TX_UNDERRUN`` is set if ``primed`` was set
      - 0
 
-A dropped strobe removes an entry exactly as an accepted one does, but no sample is produced for it.
+A dropped strobe acts on the buffer exactly as an accepted one does, but no sample is produced for it.
 A push into a full buffer discards the oldest entry, sets ``STATUS.TX_OVERRUN`` and clears ``primed``.
-When transmit samples arrive one cycle or more before their receive strobe, the steady-state pairing is b[n] from the transmit sample that arrived one strobe earlier, and this pairing returns after every underrun or overrun.
+With one transmit sample per strobe at a fixed phase, every strobe finds two entries.
+When transmit samples arrive one cycle or more before their receive strobe, the steady-state pairing is b[n] from the transmit sample that arrived one strobe earlier.
+A missing, extra or late transmit sample, a dropped strobe, an underrun or an overrun moves the fill at a strobe away from 2, and the pairing returns by the third strobe after the disturbance ends at the latest; a strobe that finds fewer than two entries has a basis of 0.
 
 Basis generator
 ~~~~~~~~~~~~~~~

@@ -41,18 +41,27 @@ scan-sim:
 xprop-sim:
 	$(PYTHON) scripts/xprop_sim.py --build $(XPROP_BUILD)
 
-# One run of the top's bench outside the sign-off command, which takes twelve runs at
-# most: make bench-run TEST=reset_phase
+# Runs of the top's bench outside the sign-off command, which takes twelve runs at
+# most: make bench-run TEST="reset_phase pairing". Every case is run and has its own log,
+# and the target fails when any of them does not end with BENCH PASS.
 BENCH_BUILD ?= $(FLOW_BUILD)/benchsim
-TEST ?= reset_phase
+BENCH_RTL ?= rtl
+BENCH_JOBS ?= 3
+TEST ?= reset_phase pairing
 
 .PHONY: bench-run
 bench-run:
+	@test -n "$(strip $(TEST))" || { echo "bench-run: no case given in TEST"; exit 1; }
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 3 \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j $(BENCH_JOBS) \
 		--top-module pimc_tb -Mdir $(BENCH_BUILD)/obj -o pimc_tb tb/pimc_tb.sv tb/asap7_icg_model.sv \
-		$(shell $(PYTHON) flow/rtl_files.py pimc_top rtl rtl/macros) > $(BENCH_BUILD)/build.log 2>&1 \
+		$(shell $(PYTHON) flow/rtl_files.py pimc_top $(BENCH_RTL) $(BENCH_RTL)/macros) > $(BENCH_BUILD)/build.log 2>&1 \
 		|| { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
-	$(BENCH_BUILD)/obj/pimc_tb +test=$(TEST) +period_ns=1.05006 > $(BENCH_BUILD)/$(TEST).log 2>&1 || true
-	grep '^ERROR\|^run\|^BENCH' $(BENCH_BUILD)/$(TEST).log | tail -25
-	grep -qx 'BENCH PASS' $(BENCH_BUILD)/$(TEST).log
+	@failed=""; \
+	for test in $(TEST); do \
+		$(BENCH_BUILD)/obj/pimc_tb +test=$$test +period_ns=1.05006 > $(BENCH_BUILD)/$$test.log 2>&1; \
+		grep '^ERROR\|^run\|^BENCH' $(BENCH_BUILD)/$$test.log | tail -25; \
+		grep -qx 'BENCH PASS' $(BENCH_BUILD)/$$test.log || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-run: failed:$$failed"; exit 1; fi; \
+	echo "bench-run: passed: $(strip $(TEST))"

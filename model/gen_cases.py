@@ -33,6 +33,8 @@ UNIT_WEIGHT = 1 << 20
 TONE_SHIFT = 31
 TONE_FLOOR = 1000
 
+PAIRING_SHIFT = 24
+
 
 def reg(name):
     return pm.ADDRESS_OF[name]
@@ -941,9 +943,60 @@ def case_tone():
     return case
 
 
+def case_pairing():
+    case = Case("pairing", True, 14)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    start = case.sequence(10, [(pm.KIND_WRITE, reg("basis_shift"), PAIRING_SHIFT)])
+    start = unit_weights(case, start)
+    start = case.sequence(start, [(pm.KIND_WRITE, reg("ctrl"), ENABLE)]) + 100
+
+    # one disturbance of the transmit buffer every `spacing` strobes
+    steady, spacing = 400, 500
+    count = steady + 3 * spacing
+    tx = quantize(ofdm(case.rng, count + 1, 4000))
+    extra = tx.pop()
+    marks = {"missing transmit sample": steady, "extra transmit sample": steady + spacing,
+             "extra receive strobe": steady + 2 * spacing}
+    tx[marks["missing transmit sample"]] = None
+    cycles = case.stream(start, tx, [(0, 0)] * count)
+    case.tx(cycles[marks["extra transmit sample"]] + 1, extra)
+    case.rx(cycles[marks["extra receive strobe"]] + 1, (0, 0))
+
+    status = (pm.KIND_READ, pm.ADDR_STATUS, 0, 0x1F)
+    clear = (pm.KIND_WRITE, pm.ADDR_STATUS, 0x1F)
+    for n in marks.values():
+        case.sequence(cycles[n] + 300, [status, clear])
+    end = case.sequence(cycles[-1] + 300, [status])
+    case.grow(end + TAIL)
+
+    # every accepted strobe takes the previous strobe's transmit sample, except the first
+    # and the three from each disturbance on
+    result = case.model(trace=True).run(case.stim(), copy.deepcopy(case.ops))
+    epoch = result.trace.epochs[0]
+    lead = [cycle - taken[1] if taken else None for cycle, taken in zip(epoch.strobe_cycles, epoch.tx_taken)]
+    settling = {0} | {n + step for n in marks.values() for step in (0, 1, 2)}
+    wrong = [n for n in range(count) if n not in settling and lead[n] != 4]
+    if len(lead) != count or wrong:
+        raise RuntimeError(f"pairing: {len(lead)} strobes accepted, transmit pairing off at strobes {wrong[:8]}")
+
+    # STATUS read after each disturbance and at the end
+    flags = {"missing transmit sample": pm.STATUS_TX_UNDERRUN, "extra transmit sample": 0,
+             "extra receive strobe": pm.STATUS_RX_OVERRUN | pm.STATUS_TX_UNDERRUN}
+    reads = [op.rdata & op.mask for op in result.ops if op.kind == pm.KIND_READ and op.address == pm.ADDR_STATUS]
+    if reads != [flags[label] for label in marks] + [0]:
+        raise RuntimeError(f"pairing: STATUS reads {[hex(value) for value in reads]}")
+    for label, n in marks.items():
+        case.notes.append(f"{label} at strobe {n} (cycle {cycles[n]}), pairing back from strobe {n + 3}, "
+                          f"STATUS {flags[label]:#x}")
+    case.variants = base_variants(case)
+    return case
+
+
 BUILDERS = [
     case_workload, case_bypass, case_frozen, case_reset_core, case_reset_apb, case_reset_overlap,
     case_restart, case_gap, case_errors, case_nco_peak, case_modes, case_tone, case_reset_phase,
+    case_pairing,
 ]
 
 

@@ -692,17 +692,14 @@ class PimcModel:
             self.fifo.append((unpack16(tx_data), cycle))
 
     def _fifo_pop(self):
-        if not self.primed:
-            if len(self.fifo) < 2:
-                return None
+        if len(self.fifo) >= 2:
             while len(self.fifo) > 2:
                 self.fifo.popleft()
             self.primed = True
             return self.fifo.popleft()
-        if self.fifo:
-            return self.fifo.popleft()
+        if self.primed:
+            self.status |= STATUS_TX_UNDERRUN
         self.primed = False
-        self.status |= STATUS_TX_UNDERRUN
         return None
 
     def _accept(self, cycle, sample, rx):

@@ -444,7 +444,7 @@ def test_transmit_buffer_rules():
     assert model.status == pm.STATUS_TX_OVERRUN and not model.primed
     model.advance(240)
     taken = [entry[0] if entry else None for entry in epoch.tx_taken]
-    assert taken[8:11] == [samples[12], samples[13], None]
+    assert taken[8:11] == [samples[12], None, None]
     assert model.status == pm.STATUS_TX_OVERRUN | pm.STATUS_TX_UNDERRUN
     model.advance(320)
     assert model.status & pm.STATUS_TX_UNDERRUN
@@ -468,6 +468,38 @@ def test_tx_pairing_after_gap():
     assert set(lead[5:300]) == {4}
     assert set(lead[520:count - 1]) == {4}
     assert model.status & pm.STATUS_TX_UNDERRUN
+
+
+@pytest.mark.parametrize("disturbance", ["missing_tx", "extra_tx", "extra_rx"])
+def test_tx_pairing_after_disturbance(disturbance):
+    case = gc.Case("disturbance", True, 3)
+    case.core_reset(0, 5)
+    before, after = 40, 63
+    count = before + after
+    tx = [(n + 1, -(n + 1)) for n in range(count)]
+    if disturbance == "missing_tx":
+        tx[before] = None
+    cycles = case.stream(100, tx, [(0, 0)] * count)
+    if disturbance == "extra_tx":
+        case.tx(cycles[before] + 1, (30000, 30000))
+    elif disturbance == "extra_rx":
+        case.rx(cycles[before] + 1, (0, 0))
+    case.grow(cycles[-1] + 50)
+    model = case.model(trace=True)
+    model.run(case.stim(), case.ops)
+    epoch = model.trace.epochs[0]
+    assert epoch.strobe_cycles == cycles
+
+    # every strobe before the disturbance and from the third after it takes x[n-1]
+    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
+    for n in list(range(1, before)) + list(range(before + 3, count)):
+        assert taken[n] == tx[n - 1], f"strobe {n} took {taken[n]}, expected {tx[n - 1]}"
+    expected_status = {
+        "missing_tx": pm.STATUS_TX_UNDERRUN,
+        "extra_tx": 0,
+        "extra_rx": pm.STATUS_RX_OVERRUN | pm.STATUS_TX_UNDERRUN,
+    }[disturbance]
+    assert model.status == expected_status
 
 
 _RESTART_BASE = {}

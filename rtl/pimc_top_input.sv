@@ -82,9 +82,11 @@ module pimc_top_input (
     end
   end
 
-  // transmit buffer, strobe served before the push
+  // transmit buffer, strobe served before the push: a strobe that finds two entries or
+  // more discards down to two and takes the older, so the fill at a strobe returns to two
+  // after a missing, extra or dropped sample; one that finds fewer takes nothing
   always_comb begin
-    pop_index = head;
+    pop_index = prime_index;
     basis = '0;
     head_next = head;
     fill_next = fill;
@@ -93,21 +95,14 @@ module pimc_top_input (
     overrun = 1'b0;
 
     if (rx_valid_q) begin
-      if (primed) begin
-        if (fill != 3'd0) begin
-          basis = entry[head];
-          head_next = head + 2'd1;
-          fill_next = fill - 3'd1;
-        end else begin
-          primed_next = 1'b0;
-          underrun = 1'b1;
-        end
-      end else if (fill >= 3'd2) begin
-        pop_index = prime_index;
+      if (fill >= 3'd2) begin
         basis = entry[pop_index];
         head_next = pop_index + 2'd1;
         fill_next = 3'd1;
         primed_next = 1'b1;
+      end else begin
+        primed_next = 1'b0;
+        underrun = primed;
       end
     end
 
