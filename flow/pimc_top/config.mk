@@ -22,6 +22,10 @@ export POST_PDN_TCL = flow/check_supply_pins.tcl
 # STAGE_REGIONS from flow/floorplan.toml through floorplan.mk), or the nets that it exists
 # to shorten come back.
 export POST_GLOBAL_PLACE_TCL = flow/top_post_gp.tcl
+# a logic cell more than 60 um from the median of its pins on nets of up to 6 pins goes
+# to that median, after the placement's repair buffers are removed (flow/stray_cells.tcl)
+export STRAY_CELL_DISTANCE = 60
+export STRAY_NET_PINS = 6
 # and each partition output that drives 30 um of net or more gets a buffer beside its pin
 # (flow/partition_output_buffers.tcl)
 export PARTITION_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
