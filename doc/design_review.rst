@@ -147,4 +147,4 @@ The status column gives the result on the design as committed with this table.
      - serious
      - The trunk runs from the channel between slices 0 and 1 down the west channel to a root south of the filter bank, and the chains to each group are balanced to within 15 ps (``flow/clock_trunk.tcl``).
      - the sign-off clock check (port skew) at SS and FF, and ``make clock-report-pimc_top``
-     - port-register skew 26.7 ps at SS against 52.5 ps and clock slew 48.4 ps at TT in the sign-off clock check, and the top's clock report at 65.9 ps (slow) and 47.8 ps (fast) against 150 ps, on a top placed and routed against both partitions' clock-tree views and timed with the slice's routed views, without its ECO rounds (run 025); a whole sign-off run of the final top has not run
+     - port-register skew 26.7 ps at SS against 52.5 ps and clock slew 48.4 ps at TT in the sign-off clock check, and the top's clock report at 65.9 ps (slow) and 47.8 ps (fast) against 150 ps, on a top placed and routed against both partitions' clock-tree views and timed with the slice's routed views, without its ECO rounds (run 025); on the top laid out from the current RTL with one ECO round, port-register skew 56.9 ps (**miss**, the east reset stage 57 ps before the mean) and clock slew 31.1 ps in a whole sign-off run (run 026)

@@ -328,38 +328,39 @@ A package with another bump map or pad needs the points written again.
 Each partition's supply pins are pieces of its M6 straps, cut under the top's M7 straps for both slice orientations (``flow/supply_pins.tcl``, run 022), and the top lands its M7 straps on them.
 The static IR-drop limit of 2.5% per rail is shared as 1.2% in each partition and 1.3% at the top.
 
-.. list-table:: static IR drop at sign-off, base revision
+.. list-table:: static IR drop at sign-off, base revision (estimates: the RAMs' powers are the requirements' estimates)
    :header-rows: 1
 
    * - level
      - share
-     - worst drop
-     - other rail
+     - VDD
+     - VSS
      - run
    * - ``pimc_slice``
      - 1.2%
-     - 1.03% on VSS
-     - 0.79% on VDD
-     - 022
+     - 0.63%
+     - 0.67%
+     - 025
    * - ``pimc_fbank``
      - 1.2%
-     - 1.08% (7.55 mV), rail not recorded
-     -
-     - 023
+     - 1.06%
+     - 1.17%
+     - 025
    * - ``pimc_top``
      - 1.3%
-     - 2.39% on VSS (**miss**)
-     - 2.21% on VDD (**miss**)
+     - 2.21% (**miss**)
+     - 2.39% (**miss**)
      - 021
 
 The top's figure is from before the partitions' supply pins were cut at its M7 landings, and the worst sum of a partition's drop and the top's on one rail has not been measured on one build.
 The ECO revision has no IR-drop figure.
+Setup and hold figures quoted in these notes and in ``signoff/pending`` include the RAMs' arcs, whose only model is typical and stands in at every corner with a 1.10 derate, so they are estimates too.
 
 Open items
 ----------
 
 Every miss at sign-off stands in ``signoff/pending`` with its figure and run, and the items below are those that chip integration depends on.
-All figures are of the base revision; the ECO revision has no routed database, view or sign-off figure, and its rounds have run only as dry runs (run 022).
+The partitions' figures are of their whole sign-off runs (run 025), and the top's of run 026, whose top was laid out from the current RTL against the partitions' views as given in its record.
 
 .. list-table::
    :header-rows: 1
@@ -367,60 +368,27 @@ All figures are of the base revision; the ECO revision has no routed database, v
    * - item
      - state
      - run
-   * - ``pimc_slice:clocks``
-     - clock slew 83.4 ps against 60 ps on 48 of 6,509 clock pins at the typical corner, all near a RAM
-     - 022
-   * - ``pimc_slice:slack``
-     - hold −0.6 ps at the fast corner on one RAM write-data input; setup +6.5 ps; the hold ECO's route stopped on DRT-1231
-     - 022, 024
-   * - ``pimc_fbank:clocks``
-     - clock slew 156.7 ps against 60 ps on 218 of 11,023 clock pins; one port register 75.2 ps after the mean against 52.5 ps
-     - 023
-   * - ``pimc_fbank:slack``
-     - hold −28.0 ps at the fast corner on 68 endpoints and −12.4 ps at the slow corner on 11 stream inputs; output setup −28.6 ps on ``fwd_rx[16]``; the hold ECO's route stops on DRT-1231
-     - 023, 024
-   * - ``pimc_fbank:electrical``
-     - slew 333.7 ps against 320 ps on one scan input
-     - 023
-   * - ``pimc_top:slack``
-     - setup −132.6 ps and hold −113.8 ps at the last sign-off; run 023's routed top after one ECO round reads setup −59.2 ps and hold +6.6 ps in the flow's extraction, with its second round unfinished
-     - 021, 024
-   * - ``pimc_top:electrical``
-     - slew up to 1.298 ns against 320 ps on 166 pins at the last sign-off; none over in the flow's timing of run 023's routed top
-     - 021, 023
-   * - ``pimc_top:clocks``
-     - port-register skew 101.4 ps against 52.5 ps; the drawn trunk is routed but not signed off
-     - 021, 023
+   * - ``pimc_top`` sign-off
+     - ``SIGNOFF FAIL`` on a top laid out from the current RTL against the partitions' clock-tree views, with one ECO round: setup −245.5 ps (est.) on 32 endpoints, hold +9.7 ps (est.), slew 0.6455 ns on 33 pins, port-register skew 56.9 ps against 52.5 ps; drop, power, DRC and LVS not run without the filter bank's routed layout
+     - 026
    * - ``pimc_top:ir``
-     - static drop 2.39% on VSS and 2.21% on VDD against 1.3%; the cut partition pins are routed but not signed off
-     - 021, 023
-   * - ``pimc_top:levels``
-     - the partitions' sign-off runs are OPEN, not PASS
+     - static drop 2.39% on VSS and 2.21% on VDD against 1.3% (estimate), from before the partitions' supply pins were cut; the drop run needs the filter bank's routed layout
      - 021
    * - ``flat_sta``
-     - setup −224.1 ps into slice 2 and hold −89.6 ps on slice 1's read data into the top
+     - setup −224.1 ps into slice 2 and hold −89.6 ps on slice 1's read data into the top (estimates), before the current top
      - 021
-   * - ``clock_report``
-     - the top's core-clock skew 269.8 ps at the slow corner and 181.6 ps at the fast one against 150 ps
-     - 021
-   * - the top's global route against the routed partition views
-     - passes with the nets across the filter bank sent round its south end, at setup −211.1 ps after sizing
-     - 024
-   * - the partitions' clock slew, third attempt
-     - a buffer for each RAM's clock pins, with the builder's own clusters; no routed result
-     - 024
    * - sums of IR drop per rail
      - not measured on one build
      -
    * - scan shift and four-state simulation
-     - not run on the top since its chains are stitched after the stage moves
-     - 024
+     - four-state simulation of the current RTL passes; scan shift not run on the current top
+     - 026
    * - ``make signoff``
-     - not run as one command
+     - not run as one command; it now includes the ECO revision's rounds, checks and sign-off runs
      -
    * - ECO revision
-     - no routed round, ECO view, hand-off folder or sign-off run
-     - 022
+     - the slice's round gives ``SIGNOFF PASS`` at 1017.25 ps; the filter bank's swap round stops at −8.46 ps and its second round has not run; the top's round has not run
+     - 025
    * - hand-off views
-     - ``make handoff`` not yet run on a routed database of either revision
-     -
+     - ``make handoff`` run on the routed slice of both revisions only
+     - 025

@@ -582,3 +582,25 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - 0
      -
      -
+   * - 026
+     - slice
+     - ``7f26d21``
+     - rebuilt on a new machine from the same files: routed with no violation in 1 h 50 min beside the top, one threshold swap as in run 025; ``SIGNOFF PASS``
+     - +11.2
+     - 0
+     - +4.1
+     - none
+     - 0
+     -
+     -
+   * - 026
+     - top
+     - ``18fbbae``
+     - from the RTL with the transmit-buffer and APB-answer changes, against both partitions' clock-tree views: first placement −110.7 ps at global route (window read multiplexer in the east strip), stray cells moved, +0.6 ps; routed with no violation; one ECO round −87.7 ps to −245.5 ps (x2 wire buffers); ``SIGNOFF FAIL``: setup −245.5 ps, hold +9.7 ps, slew 0.6455 ns on 33 pins, port skew 56.9 ps; drop, power, DRC and LVS not run
+     - −245.5
+     -
+     - +9.7
+     - none
+     - 0
+     - 21,733 (synthesis)
+     - 3,554.1

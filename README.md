@@ -4,8 +4,8 @@ Pademelon-PIMC is the subband passive-intermodulation canceller of one receive p
 The top forms the third-order basis x·|x|² from the transmit stream and shifts it by the duplex offset, two critically sampled 16-band DFT analysis banks split the basis and the receive stream, an 8-tap complex RLS filter in each subband predicts the receive subband from the basis history, and a synthesis bank rebuilds the replica that the top subtracts from the delayed receive stream.
 The design is a hardened top (`pimc_top`) with four placements of the hardened RLS slice (`pimc_slice`) and one hardened filter bank (`pimc_fbank`), and 20 SRAM macros.
 
-**Base revision, 952.32 MHz: not signed off.** `pimc_slice` gives `SIGNOFF PASS` (run 025, `7f26d21`); `pimc_fbank` gives `SIGNOFF PASS` (run 025, `b7f5343`); the top is open, and every miss stands in `signoff/pending` with its figure, cause and run.
-**ECO revision, 983.04 MHz: not signed off.** The slice's one round of threshold swaps meets 1017.25 ps in the flow's timing (run 025); the filter bank's and the top's rounds have not run on the rebuilt databases.
+**Base revision, 952.32 MHz: not signed off.** `pimc_slice` gives `SIGNOFF PASS` (run 025, and again on its rebuild in run 026); `pimc_fbank` gives `SIGNOFF PASS` (run 025, `b7f5343`); the top is open, and every miss stands in `signoff/pending` with its figure, cause and run.
+**ECO revision, 983.04 MHz: not signed off.** The slice's one round of threshold swaps gives `SIGNOFF PASS` at 1017.25 ps (run 025); the filter bank's and the top's rounds have not run on the rebuilt databases.
 Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
 ![pimc_top's clock trunk and chains at global route (run 023): the clock enters at the channel between slices 0 and 1, runs down the west channel to a root south of the filter bank, and reaches the strips, the partition pins and the reset stages beside them along the channels](doc/images/pimc_top_clock_trunk.png)
@@ -14,13 +14,14 @@ Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 
 Closed:
 
-- `pimc_slice` and `pimc_fbank`, base revision: every check of their whole sign-off runs passes (run 025); clock slew 29.3 and 27.0 ps against 60 ps.
-- The top's clock structure: port-register skew 26.7 ps against 52.5 ps in the sign-off clock check and 65.9 ps of register skew in the project's clock report, on a top routed against clock-tree views (run 025).
-- The top's worst logic path (the basis generator's squared magnitude), reduced by carry-save in the RTL: +1.2 ps after sizing at global route, against −42.4 ps (run 025).
+- `pimc_slice` and `pimc_fbank`, base revision: every check of their whole sign-off runs passes (run 025; the slice again in run 026); clock slew 29.3 and 27.0 ps against 60 ps.
+- Transmit pairing: the buffer returns to its operating fill of two after a missing, extra or dropped sample, so the pairing comes back by the third strobe (`test=pairing`, run 026).
+- APB answer at a core reset's assertion: only the acknowledge is qualified by the asynchronously cleared stage, which `make check-reset-cones` holds at every level (run 026).
+- `make signoff` includes the ECO revision's rounds, their disturbance and SLVT checks and its sign-off runs (not yet run as one command).
 
 Open, each with its row in `signoff/pending`:
 
-- `pimc_top`: its ECO rounds, IR drop (2.39% against 1.3% in run 021, not measured since) and a whole sign-off run on the partitions' final views.
+- `pimc_top`: the top laid out from the current RTL in run 026 against the partitions' clock-tree views misses setup by 245.5 ps (est.) after one ECO round, whose wire buffers at x2 drive made it worse than before the round (−87.7 ps), and signal slew on 33 pins; its port-register skew is 56.9 ps against 52.5 ps; IR drop, DRC and LVS did not run, because the filter bank was not routed in that run.
 - Flat timing across the hierarchy and the ECO revision of the filter bank and the top.
 
 The record of each run in `runs/` gives the commands, the reports and what was not run.
@@ -29,12 +30,13 @@ The RTL is frozen: a later change needs a reason from a report, a review finding
 ## Targets and measured results
 
 Sign-off figures are at the slow corner with 5% OCV and 30 ps uncertainty, from `signoff run` on the routed and extracted databases; commits name the revision that the run built.
+Setup and hold figures include the RAMs' arcs, whose only model is typical and stands in at every corner with a 1.10 derate, and IR-drop figures rest on the RAM powers that the requirements estimate: both are estimates (est.).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | slice +11.2 ps; filter bank +6.8 ps; top −132.6 ps on 99 endpoints (**miss**); flat −224.1 ps (**miss**) | slice and filter bank 025 `c206dde`, others 021 `63d3fc9` |
-| core clock, ECO revision | 983.04 MHz (1017.25 ps) | slice +5.1 ps, `SIGNOFF PASS`; filter bank −8.46 ps after its swap round in the flow's timing (**miss**, round 2 not run); top not run | slice 025 `374eba7` |
-| hold, every corner | no violation | slice +4.1 ps (both revisions); filter bank +8.7 ps; top −113.8 ps (**miss**); flat −89.6 ps (**miss**) | partitions 025, others 021 |
+| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | (est.) slice +11.2 ps; filter bank +6.8 ps; top −245.5 ps on 32 endpoints after one ECO round (**miss**); flat −224.1 ps (**miss**) | slice and filter bank 025 `c206dde`, top 026 `18fbbae`, flat 021 `63d3fc9` |
+| core clock, ECO revision | 983.04 MHz (1017.25 ps) | (est.) slice +5.1 ps, `SIGNOFF PASS`; filter bank −8.46 ps after its swap round in the flow's timing (**miss**, round 2 not run); top not run | slice 025 `374eba7` |
+| hold, every corner | no violation | (est.) slice +4.1 ps (both revisions); filter bank +8.7 ps; top +9.7 ps; flat −89.6 ps (**miss**) | partitions 025, top 026, flat 021 |
 | stream throughput | one sample in 3 cycles | 3.00 cycles | `test=workload`, 025 `c558555` |
 | update of a subband | at most 96 cycles | 91 cycles | `test=workload`, 025 `c558555` |
 | refresh of every subband | at most 384 cycles | 384 cycles | `test=workload`, 025 `c558555` |
@@ -45,16 +47,16 @@ Sign-off figures are at the slow corner with 5% OCV and 30 ps uncertainty, from 
 | die area (goal) | slice 19,600, filter bank 20,250, top 153,500 µm² | 19,475, 20,131, 151,417 µm² | slice 025, others 022 |
 | channels | at most 12 µm | 9.996 and 10.368 µm | 014 |
 | SLVT share | at most 32% of cells | slice 18.9% (ECO 19.2%), filter bank 9.3%, top 7.0% | slice 025, others 021 |
-| clock slew | 60 ps at the typical corner | slice 29.3 ps; filter bank 27.0 ps; top 48.4 ps | partitions 025, top 025 (partial run) |
-| port-register skew | 5% of the period (52.5 ps) | slice 35.9 ps; filter bank 19.2 ps; top 26.7 ps | partitions 025, top 025 (partial run) |
-| signal slew | 320 ps | slice 295 ps; filter bank 312.8 ps; top 551 ps on 61 pins before its ECO rounds (**miss**) | partitions 025, top 025 (partial run) |
-| static IR drop | 1.2% per partition, 1.3% at the top | slice 0.63% VDD, 0.67% VSS; filter bank 1.06% VDD, 1.17% VSS; top 2.39% (**miss**) | partitions 025, top 021 |
-| DRC, LVS | clean | slice and filter bank pass; top passes at run 021 | partitions 025, top 021 |
+| clock slew | 60 ps at the typical corner | slice 29.3 ps; filter bank 27.0 ps; top 31.1 ps | partitions 025, top 026 |
+| port-register skew | 5% of the period (52.5 ps) | slice 35.9 ps; filter bank 19.2 ps; top 56.9 ps (**miss**) | partitions 025, top 026 |
+| signal slew | 320 ps | slice 295 ps; filter bank 312.8 ps; top 645.5 ps on 33 pins after one ECO round (**miss**) | partitions 025, top 026 |
+| static IR drop | 1.2% per partition, 1.3% at the top | (est.) slice 0.63% VDD, 0.67% VSS; filter bank 1.06% VDD, 1.17% VSS; top 2.39% (**miss**) | partitions 025, top 021 |
+| DRC, LVS | clean | slice and filter bank pass; top passes at run 021, not run since (no filter bank layout in run 026) | partitions 025, top 021 |
 | scan chains | about 1,000 flops at most | 8, 12 and 52 chains, shift simulation passes | 021 |
 | four-state reset | no control output unknown | passes | 022 `ce30dbe` |
 | project clock report | skew ≤ 150 ps | slice 58.5 ps; top 65.9 ps; filter bank 94.9 ps | slice and top 025, filter bank 021 |
 
-The top's figures marked partial come from a sign-off run of the clock, slack, slew and drop groups on a top routed against its partitions' clock-tree views, before its ECO rounds (run 025).
+The top's figures of run 026 come from a whole sign-off run of a top laid out from the current RTL against its partitions' clock-tree views, with one ECO round; its drop, power, DRC and LVS checks could not run without the filter bank's routed layout.
 
 ## Revisions
 
@@ -69,7 +71,8 @@ Only the period of `core_clk` in mode `func` differs between the two revisions' 
 
 ```
 make -j4 test          # what CI runs: model tests, lock, design, bench, coverage and mutants at every level,
-                       # the reset_phase run, the slice through placement, early sign-off, floorplan checks
+                       # the reset_phase and pairing runs, the slice through placement, early sign-off,
+                       # floorplan checks and the reset-cone check of the RTL
 make grt-pimc_slice    # one level through global route (synth-, floorplan-, place-, cts-, grt-, route-, final-)
 make closed-pimc_slice # a level to GDS with its own ECOs after routing
 make views-pimc_slice  # a partition's views for the top (VIEW_SOURCE=4_cts before routing)
@@ -84,6 +87,7 @@ make scan-sim xprop-sim flat-sta clock-report-pimc_top check-layout-pimc_top
 The partitions' detailed routes need about 23 GB each and run one after the other on a 47 GB machine.
 In run 025 the slice took 25 minutes from synthesis to its clock tree, 9 minutes of global route with repair and 55 minutes of detailed route on 7 threads (23.3 GB), and its whole sign-off run 25 to 30 minutes; the filter bank's detailed route takes about two hours (25 GB), and the top's 58 minutes on 4 threads (12.2 GB). A partition's detailed route beside the top's and a sign-off run exceeded the 47 GB machine (run 025).
 `make signoff` has not been run as one command.
+`eco/pimc_fbank_r2.tcl`, the filter bank's second ECO round, was written against the filter bank of `33afa2c` and has not run; `make signoff` leaves it out (`ECO_REV_ROUNDS_pimc_fbank = 1`).
 
 ## Hand-off views
 
@@ -103,7 +107,7 @@ A level's folder replaces the old one only when every file has been written and 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and GNU make.
-`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test` (33 min 58 s for `81d0e6c` from a fresh clone with an empty HOME, at low priority beside a partition's detailed route and a sign-off run; 14 min 41 s for `0cbbcb0`).
+`.ci/run` installs the Python packages, checks that the tools are present and runs `make -j4 test` (26 min 28 s for `19a76e7` from a fresh clone with an empty HOME, at low priority beside the top's ECO round; 14 min 41 s for `0cbbcb0`).
 
 ## Layout of the repository
 
