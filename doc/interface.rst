@@ -247,7 +247,7 @@ The specification gives these latencies cycle by cycle (section "Register file")
 
    * - access
      - core cycles
-   * - ``CTRL.ADAPT``, ``LAMBDA_SHIFT``, ``P_INIT`` or ``UPD_FLOOR`` write, until the slices use the new value
+   * - ``CTRL.ADAPT``, ``LAMBDA_SHIFT``, ``P_INIT`` or ``UPD_FLOOR`` write, until the slices' port registers take the new value
      - 3
    * - ``CTRL.RESTART`` or ``CTRL.CLEAR`` write, until every slice has restarted or cleared its counters
      - 4
@@ -289,7 +289,7 @@ Outcomes where requests meet
    * - ``NCO_FREQ`` changed while streaming
      - The new step applies from the next strobe, with no phase jump.
    * - APB access and a core reset
-     - An access that the core side meets in reset, or finds open when the reset ends, completes with ``PSLVERR`` and no effect, after the core leaves reset. An access that had completed before the reset was asserted took effect, and the reset then clears it with everything else. An access that the core side decided before the reset keeps that outcome, data and ``PSLVERR`` included, and the APB side takes it after the reset.
+     - An access that the core side meets in reset, or finds open when the reset ends, completes with ``PSLVERR`` and no effect, after the core leaves reset. An access that had completed before the reset was asserted took effect, and the reset then clears it with everything else. An access that the core side answered before the reset keeps that answer, data and ``PSLVERR`` included, and the APB side takes it after the reset.
    * - APB reset during a transfer
      - The bridge drops the request. A write whose request had reached the core side can have taken effect although the transfer did not complete.
    * - receive strobe and transmit sample in the same cycle

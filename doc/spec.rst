@@ -96,7 +96,7 @@ A region or partition leaves reset at the next edge, the first at which its logi
 
 A receive strobe sampled at cycle ``C_READY`` = 9 or later can be accepted, so the stream never starts while a region or partition is in reset.
 ``clean_tvalid`` is gated by the east stage as well as registered, so it is 0 at every edge that samples ``rst_n`` low, and at such an edge the core neither accepts a strobe nor decides an APB access.
-Of an access's answer only the acknowledge is qualified by the south stage, and the answer's data and error flag are taken from values that the stage does not reach, so an access whose decision falls at the edge where the stage clears, at any phase of ``rst_n``, either completes with that decision's data and ``PSLVERR`` or is answered after the reset with ``PSLVERR`` and no effect.
+Of an access's answer only the acknowledge is qualified by the south stage, and the answer's data and error flag are taken from values that the stage does not reach, so an access whose answer falls at the edge where the stage clears, at any phase of ``rst_n``, either completes with that answer's data and ``PSLVERR`` or is answered after the reset with ``PSLVERR`` and no effect.
 
 A core reset alone returns every core register to its reset value and every stream, history and adaptation state to its state after power-up: histories and the alignment buffer count no written words, the transmit buffer is empty, the NCO phase is 0, and every slice holds the restart state (P reads as ``P_INIT``·I, every weight reads as 0).
 Unwritten macro contents are never used.
