@@ -86,9 +86,9 @@ The status column gives the result on the design as committed with this table, f
    * - C3
      - A transmit gap changed the pairing of transmit and receive samples for good, so a converged replica could add to the PIM.
      - serious
-     - The transmit buffer has an operating fill of two. A strobe that finds two entries or more discards down to two and takes the older, and one that finds fewer takes nothing, so the fill at a strobe returns to two after a gap, an underrun or overrun, or a missing, extra or dropped sample. Dropped strobes also consume a transmit sample.
-     - ``test=gap`` (pairing after the gap equals pairing before), ``test=pairing`` through ``make bench-run`` (a missing and an extra transmit sample and a dropped strobe), ``test_tx_pairing_after_gap``, ``test_tx_pairing_after_disturbance``
-     - pass; ``test=pairing`` fails with 992 output errors on the buffer that kept a fill of one or three
+     - The transmit buffer has an operating fill of two at a strobe and remembers how many strobes in a row found more than two entries and whether the last one found fewer. The third strobe in a row that finds three or four discards down to two, and a strobe that finds one takes it unless the strobe before also found fewer than two. The fill therefore returns to two after a gap, an underrun or overrun, or a missing, extra or dropped sample, while the one-strobe and two-strobe departures that 31 cycles for 8 samples make at 952.32 MHz move no sample. Dropped strobes also consume a transmit sample.
+     - ``test=gap`` (pairing after the gap equals pairing before), ``test=pairing`` and ``test=cadence`` through ``make bench-run`` (a missing and an extra transmit sample and a dropped strobe; 31 cycles for 8 strobes with the transmit stream 4 cycles ahead), ``test_tx_pairing_after_gap``, ``test_tx_pairing_after_disturbance``, ``test_tx_pairing_at_fixed_lead`` (leads from −3 to 8 cycles at both rates), ``test_tx_pairing_after_disturbance_at_cadence``
+     - pass; ``test=cadence`` fails with 117 errors on the buffer that acted on each strobe's fill alone, and ``test=pairing`` with 994 output errors on the buffer that kept a fill of one or three
    * - C4
      - An update in flight when ADAPT was cleared wrote old w + ke* over a weight that software had written and seen acknowledged.
      - serious

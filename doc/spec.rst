@@ -124,8 +124,9 @@ Transmit elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Transmit samples enter a four-entry FIFO.
-Its operating fill is two entries, which fixes the pairing of transmit and receive samples after any disturbance.
-The buffer has a flag ``primed``, cleared by reset.
+Its operating fill is two entries at a strobe, which fixes the pairing of transmit and receive samples after any disturbance.
+The buffer has a flag ``primed`` and remembers, of the strobes before (accepted or dropped), how many in a row found more than two entries, up to two, and whether the last one found fewer than two.
+Reset clears ``primed`` and the count, and counts the strobe before the first as one that found fewer than two.
 In a cycle with both a transmit sample and a receive strobe, the strobe is served first and the push follows.
 
 .. list-table:: Transmit buffer, at each receive strobe (accepted or dropped)
@@ -134,18 +135,25 @@ In a cycle with both a transmit sample and a receive strobe, the strobe is serve
    * - fill at the strobe
      - action
      - basis input
-   * - 2 or more
-     - the oldest entries are discarded until the fill is 2, ``primed`` is set, and the oldest entry is then removed
+   * - 3 or 4, and more than 2 at each of the two strobes before
+     - the oldest entries are discarded until the fill is 2 and the oldest entry is then removed
      - the removed entry
-   * - 0 or 1
+   * - 3 or 4 otherwise, or 2
+     - the oldest entry is removed
+     - the removed entry
+   * - 1, with ``primed`` set and 2 or more at the strobe before
+     - the oldest entry is removed
+     - the removed entry
+   * - 1 otherwise, or 0
      - nothing is removed, ``primed`` is cleared, and ``STATUS.TX_UNDERRUN`` is set if ``primed`` was set
      - 0
 
+A strobe of the first two rows sets ``primed`` when the strobe before found two entries or more.
 A dropped strobe acts on the buffer exactly as an accepted one does, but no sample is produced for it.
 A push into a full buffer discards the oldest entry, sets ``STATUS.TX_OVERRUN`` and clears ``primed``.
-With one transmit sample per strobe at a fixed phase, every strobe finds two entries.
-When transmit samples arrive one cycle or more before their receive strobe, the steady-state pairing is b[n] from the transmit sample that arrived one strobe earlier.
-A missing, extra or late transmit sample, a dropped strobe, an underrun or an overrun moves the fill at a strobe away from 2, and the pairing returns by the third strobe after the disturbance ends at the latest; a strobe that finds fewer than two entries has a basis of 0.
+With one transmit sample per strobe at a fixed lead, from 3 cycles after its strobe to 8 cycles before, at four cycles per strobe or at 31 cycles per 8 strobes (952.32 MHz and 245.76 Msps), the fill at a strobe is 2 or departs from 2 by one at no more than two strobes in a row, and once the pairing has formed nothing is discarded, ``TX_UNDERRUN`` stays 0 and the pairing is fixed.
+Where transmit sample x[k] arrives L cycles before strobe k, the pairing is b[n] from x[n − 2] for L from −3 to 0, from x[n − 1] for L from 1 to 4 and from x[n] for L from 5 to 8, at both rates; with strobes three cycles apart it is x[n − 1] for L from 1 to 3.
+A missing, extra or late transmit sample, a dropped strobe, an underrun or an overrun can move the fill at a strobe away from 2, and the buffer realigns once a departure outlasts those of the cadence: after the disturbance ends, the pairing is back by the third strobe at three or four cycles per strobe and by the eighth at 31 cycles per 8 strobes; a strobe that takes nothing has a basis of 0.
 
 Basis generator
 ~~~~~~~~~~~~~~~

@@ -34,6 +34,7 @@ TONE_SHIFT = 31
 TONE_FLOOR = 1000
 
 PAIRING_SHIFT = 24
+CADENCE_LEAD = 4
 
 
 def reg(name):
@@ -993,10 +994,54 @@ def case_pairing():
     return case
 
 
+def strobe_cadence(first, count, cycles, strobes, phase=0):
+    return [first + (cycles * n + phase) // strobes for n in range(count)]
+
+
+def case_cadence():
+    case = Case("cadence", True, 15)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    start = case.sequence(10, [(pm.KIND_WRITE, reg("basis_shift"), PAIRING_SHIFT)])
+    start = unit_weights(case, start)
+    start = case.sequence(start, [(pm.KIND_WRITE, reg("ctrl"), ENABLE)]) + 100
+
+    # 952.32 MHz core clock against 245.76 Msps, so 31 cycles for every 8 strobes
+    count = 512
+    tx = quantize(ofdm(case.rng, count, 4000))
+    cycles = strobe_cadence(start, count, 31, 8)
+    for cycle, sample in zip(cycles, tx):
+        case.rx(cycle, (0, 0))
+        case.tx(cycle - CADENCE_LEAD, sample)
+
+    status = (pm.KIND_READ, pm.ADDR_STATUS, 0, 0x1F)
+    for n in range(128, count, 128):
+        case.sequence(cycles[n], [status])
+    end = case.sequence(cycles[-1] + 300, [status])
+    case.grow(end + TAIL)
+
+    # from strobe 8 on, every strobe takes the previous strobe's transmit sample
+    result = case.model(trace=True).run(case.stim(), copy.deepcopy(case.ops))
+    epoch = result.trace.epochs[0]
+    if epoch.strobe_cycles != cycles:
+        raise RuntimeError(f"cadence: {len(epoch.strobe_cycles)} of {count} strobes accepted")
+    wrong = [n for n in range(8, count) if epoch.tx_taken[n] != (tx[n - 1], cycles[n - 1] - CADENCE_LEAD)]
+    if wrong:
+        raise RuntimeError(f"cadence: transmit pairing off at strobes {wrong[:8]}")
+    reads = [op.rdata & op.mask for op in result.ops if op.kind == pm.KIND_READ and op.address == pm.ADDR_STATUS]
+    if reads != [0] * (count // 128):
+        raise RuntimeError(f"cadence: STATUS reads {[hex(value) for value in reads]}")
+    case.notes.append(f"{count} strobes from cycle {cycles[0]} to {cycles[-1]}, transmit samples {CADENCE_LEAD} cycles "
+                      f"ahead, each basis sample from the previous strobe's transmit sample, STATUS 0 in "
+                      f"{len(reads)} reads")
+    case.variants = base_variants(case)
+    return case
+
+
 BUILDERS = [
     case_workload, case_bypass, case_frozen, case_reset_core, case_reset_apb, case_reset_overlap,
     case_restart, case_gap, case_errors, case_nco_peak, case_modes, case_tone, case_reset_phase,
-    case_pairing,
+    case_pairing, case_cadence,
 ]
 
 

@@ -644,6 +644,8 @@ class PimcModel:
         self.slices = [Slice() for _ in range(SLICES)]
         self.fifo = deque()
         self.primed = False
+        self.tx_high_run = 0
+        self.tx_low = True
         self.phase_acc = 0
         self.last_accept = None
         self.strobes = 0
@@ -692,10 +694,18 @@ class PimcModel:
             self.fifo.append((unpack16(tx_data), cycle))
 
     def _fifo_pop(self):
-        if len(self.fifo) >= 2:
-            while len(self.fifo) > 2:
-                self.fifo.popleft()
-            self.primed = True
+        fill = len(self.fifo)
+        high_run, low = self.tx_high_run, self.tx_low
+        self.tx_high_run = min(high_run + 1, 2) if fill > 2 else 0
+        self.tx_low = fill < 2
+        if fill >= 2:
+            if fill > 2 and high_run == 2:
+                while len(self.fifo) > 2:
+                    self.fifo.popleft()
+            if not low:
+                self.primed = True
+            return self.fifo.popleft()
+        if fill == 1 and self.primed and not low:
             return self.fifo.popleft()
         if self.primed:
             self.status |= STATUS_TX_UNDERRUN
@@ -1162,7 +1172,7 @@ class PimcModel:
         return [o for o in self.pending_outputs if o[0] < cycle]
 
     def signature(self):
-        state = [self.status, self.stage_i, self.stage_q, self.primed, len(self.fifo), self.phase_acc]
+        state = [self.status, self.stage_i, self.stage_q, self.primed, self.tx_high_run, self.tx_low, len(self.fifo), self.phase_acc]
         state.extend(self._reg(name, self.cycle) for name in sorted(REG_RESET))
         for slc in self.slices:
             state.extend((slc.upd_count, slc.upd_cycles_max, slc.refresh_max, tuple(slc.last_start)))

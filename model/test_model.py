@@ -433,8 +433,26 @@ def test_transmit_buffer_rules():
         case.rx(200 + 3 * k, (0, 0))
     case.rx(300, (0, 0))
     case.rx(301, (0, 0))
+
+    # two strobes that find more than two just before a core reset
+    for k in range(14, 18):
+        case.tx(307 + k, samples[k])
+    case.rx(330, (0, 0))
+    case.rx(333, (0, 0))
+    case.core_reset(340, 5)
+    for k in range(20, 24):
+        case.tx(330 + k, samples[k])
+    for k in range(7):
+        case.rx(360 + 3 * k, (0, 0))
+    for k, cycle in ((24, 364), (25, 370), (26, 373)):
+        case.tx(cycle, samples[k])
+
     model = case.model(trace=True)
     model.start(case.stim())
+    model.advance(104)
+    assert not model.primed
+    model.advance(107)
+    assert model.primed
     model.advance(140)
     epoch = model.trace.epochs[0]
     taken = [entry[0] if entry else None for entry in epoch.tx_taken]
@@ -442,14 +460,35 @@ def test_transmit_buffer_rules():
     assert model.status == 0
     model.advance(160)
     assert model.status == pm.STATUS_TX_OVERRUN and not model.primed
+    model.advance(201)
+    assert model.primed
     model.advance(240)
     taken = [entry[0] if entry else None for entry in epoch.tx_taken]
-    assert taken[8:11] == [samples[12], None, None]
-    assert model.status == pm.STATUS_TX_OVERRUN | pm.STATUS_TX_UNDERRUN
+    assert taken[8:11] == samples[10:13]
+    assert model.status == pm.STATUS_TX_OVERRUN
     model.advance(320)
+    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
+    assert taken[11] == samples[13]
     assert model.status & pm.STATUS_TX_UNDERRUN
     assert model.status & pm.STATUS_RX_OVERRUN
-    assert len(epoch.tx_taken) == 12
+    assert len(epoch.tx_taken) == 12 and not model.primed
+    model.advance(340)
+    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
+    assert taken[12:] == samples[14:16]
+
+    # after the reset: the count starts again and the strobe before counts as one that found fewer than two
+    model.advance(361)
+    assert model.status == 0 and not model.primed
+    model.advance(372)
+    assert model.status == 0 and model.primed
+    model.advance(373)
+    assert model.status == pm.STATUS_TX_UNDERRUN and not model.primed
+    model.advance(376)
+    assert not model.primed
+    model.advance(400)
+    epoch = model.trace.epochs[1]
+    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
+    assert taken == [samples[20], samples[21], samples[23], samples[24], None, samples[25], None]
 
 
 def test_tx_pairing_after_gap():
@@ -500,6 +539,100 @@ def test_tx_pairing_after_disturbance(disturbance):
         "extra_rx": pm.STATUS_RX_OVERRUN | pm.STATUS_TX_UNDERRUN,
     }[disturbance]
     assert model.status == expected_status
+
+
+CADENCES = {"31_per_8": (31, 8), "4_per_strobe": (4, 1), "3_per_strobe": (3, 1)}
+PAIRED_FROM = 8
+
+
+def paired_offset(lead):
+    if lead <= 0:
+        return 2
+    return 1 if lead <= 4 else 0
+
+
+def lead_run(strobes, arrivals, extra_rx=None):
+    case = gc.Case("lead", True, 31)
+    case.core_reset(0, 5)
+    for cycle in strobes:
+        case.rx(cycle, (0, 0))
+    if extra_rx is not None:
+        case.rx(extra_rx, (0, 0))
+    for cycle, sample in arrivals:
+        case.tx(cycle, sample)
+    case.grow(len(case.lines) + 50)
+    model = case.model(trace=True)
+    model.start(case.stim())
+    fills = []
+    for cycle in strobes:
+        model.advance(cycle)
+        fills.append(len(model.fifo))
+    model.advance(len(case.lines))
+    epoch = model.trace.epochs[0]
+    assert epoch.strobe_cycles == strobes
+    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
+    return model, taken, fills
+
+
+@pytest.mark.parametrize("cadence, lead", [(cadence, lead) for cadence in ("31_per_8", "4_per_strobe")
+                                           for lead in range(-3, 9)] + [("3_per_strobe", lead) for lead in (1, 2, 3)])
+def test_tx_pairing_at_fixed_lead(cadence, lead):
+    cycles, strobes = CADENCES[cadence]
+    count = 160
+    tx = [(k + 1, -(k + 1)) for k in range(count + 2)]
+    offset = paired_offset(lead)
+    for phase in range(strobes):
+        # two transmit samples beyond the last strobe, so that the end of the stream is steady too
+        strobe_cycles = gc.strobe_cadence(100, count + 2, cycles, strobes, phase)
+        arrivals = [(c - lead, x) for c, x in zip(strobe_cycles, tx)]
+        model, taken, fills = lead_run(strobe_cycles[:count], arrivals)
+
+        # start-up is given the eight strobes of a recovery
+        for n in range(PAIRED_FROM, count):
+            assert taken[n] == tx[n - offset], f"phase {phase}: strobe {n} took {taken[n]}, expected {tx[n - offset]}"
+
+        run = 0
+        for n in range(PAIRED_FROM, count):
+            run = run + 1 if fills[n] != 2 else 0
+            assert abs(fills[n] - 2) <= 1 and run <= 2, f"phase {phase}: fills {fills[n - run:n + 1]} to strobe {n}"
+        assert model.status == 0
+
+
+@pytest.mark.parametrize("disturbance", ["missing_tx", "extra_tx", "late_tx", "extra_rx"])
+@pytest.mark.parametrize("cadence, settle", [("31_per_8", 8), ("4_per_strobe", 3)])
+def test_tx_pairing_after_disturbance_at_cadence(cadence, settle, disturbance):
+    cycles, strobes = CADENCES[cadence]
+    count = 100
+    tx = [(k + 1, -(k + 1)) for k in range(count + 2)]
+    for lead in range(-3, 9):
+        offset = paired_offset(lead)
+        strobe_cycles = gc.strobe_cadence(100, count + 2, cycles, strobes)
+        arrivals = [(c - lead, x) for c, x in zip(strobe_cycles, tx)]
+
+        # one run per strobe of the cadence, and per delay of a late sample
+        runs = []
+        for at in range(40, 40 + strobes):
+            due = arrivals[at][0]
+            if disturbance == "missing_tx":
+                runs.append((at, arrivals[:at] + arrivals[at + 1:], None, due, due))
+            elif disturbance == "extra_tx":
+                runs.append((at, arrivals + [(due + 1, (30000, 30000))], None, due + 1, due + 1))
+            elif disturbance == "late_tx":
+                for delay in range(1, arrivals[at + 1][0] - due):
+                    moved = arrivals[:at] + [(due + delay, tx[at])] + arrivals[at + 1:]
+                    runs.append((at, moved, None, due, due + delay))
+            else:
+                dropped = strobe_cycles[at] + 1
+                runs.append((at, arrivals, dropped, dropped, dropped))
+
+        for at, moved, dropped, first, last in runs:
+            model, taken, _ = lead_run(strobe_cycles[:count], moved, dropped)
+            after = next(n for n, c in enumerate(strobe_cycles) if c > last)
+            for n in range(PAIRED_FROM, count):
+                if strobe_cycles[n] < first or n >= after + settle - 1:
+                    assert taken[n] == tx[n - offset], \
+                        f"lead {lead}, disturbance at strobe {at} (cycles {first} to {last}): " \
+                        f"strobe {n} took {taken[n]}, expected {tx[n - offset]}"
 
 
 _RESTART_BASE = {}

@@ -32,6 +32,8 @@ module pimc_top_input (
   logic [2:0]  fill;
   logic [1:0]  prime_index;
   logic        primed;
+  logic [1:0]  high_run;
+  logic        low_prev;
   logic [31:0] phase;
 
   logic [1:0]  pop_index;
@@ -40,6 +42,10 @@ module pimc_top_input (
   logic [1:0]  head_next;
   logic [2:0]  fill_next;
   logic        primed_next;
+  logic [1:0]  high_run_next;
+  logic        low_prev_next;
+  logic        realign;
+  logic        take;
   logic        underrun;
   logic        overrun;
 
@@ -82,24 +88,34 @@ module pimc_top_input (
     end
   end
 
-  // transmit buffer, strobe served before the push: a strobe that finds two entries or
-  // more discards down to two and takes the older, so the fill at a strobe returns to two
-  // after a missing, extra or dropped sample; one that finds fewer takes nothing
+  // transmit buffer, strobe served before the push: high_run counts the strobes in a row
+  // (up to two) that found more than two entries and low_prev marks a strobe that found
+  // fewer (set by reset). A third such strobe in a row discards down to two before it takes
+  // the oldest; a strobe that finds one entry takes it unless the strobe before also found
+  // fewer than two or the buffer is not primed, so a departure of the fill from two that
+  // the cadence alone makes (31 cycles for 8 samples) moves no sample. A take from two
+  // entries or more primes the buffer when the strobe before found two or more.
   always_comb begin
-    pop_index = prime_index;
+    realign = fill >= 3'd3 && high_run == 2'd2;
+    take = fill >= 3'd2 || (fill == 3'd1 && primed && !low_prev);
+    pop_index = realign ? prime_index : head;
     basis = '0;
     head_next = head;
     fill_next = fill;
     primed_next = primed;
+    high_run_next = high_run;
+    low_prev_next = low_prev;
     underrun = 1'b0;
     overrun = 1'b0;
 
     if (rx_valid_q) begin
-      if (fill >= 3'd2) begin
+      high_run_next = fill >= 3'd3 ? (high_run == 2'd2 ? 2'd2 : high_run + 2'd1) : 2'd0;
+      low_prev_next = fill <= 3'd1;
+      if (take) begin
         basis = entry[pop_index];
         head_next = pop_index + 2'd1;
-        fill_next = 3'd1;
-        primed_next = 1'b1;
+        fill_next = realign ? 3'd1 : fill - 3'd1;
+        primed_next = primed || (fill >= 3'd2 && !low_prev);
       end else begin
         primed_next = 1'b0;
         underrun = primed;
@@ -124,11 +140,15 @@ module pimc_top_input (
       fill <= 3'd0;
       prime_index <= 2'd2;
       primed <= 1'b0;
+      high_run <= 2'd0;
+      low_prev <= 1'b1;
     end else begin
       head <= head_next;
       fill <= fill_next;
       prime_index <= head_next + fill_next[1:0] - 2'd2;
       primed <= primed_next;
+      high_run <= high_run_next;
+      low_prev <= low_prev_next;
     end
   end
 

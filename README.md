@@ -15,7 +15,7 @@ Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 Closed:
 
 - `pimc_slice` and `pimc_fbank`, base revision: every check of their whole sign-off runs passes (run 025; the slice again in run 026); clock slew 29.3 and 27.0 ps against 60 ps.
-- Transmit pairing: the buffer returns to its operating fill of two after a missing, extra or dropped sample, so the pairing comes back by the third strobe (`test=pairing`, run 026).
+- Transmit pairing: one fixed pairing at every transmit lead from 3 cycles behind to 8 ahead at 31 cycles for 8 samples and at 4 cycles per sample, and the pairing back by the third strobe after a missing, extra or dropped sample at 3 or 4 cycles per sample and by the eighth at 31 cycles for 8 (`test=pairing`, `test=cadence`, `test_tx_pairing_at_fixed_lead`, run 027).
 - APB answer at a core reset's assertion: only the acknowledge is qualified by the asynchronously cleared stage, which `make check-reset-cones` holds at every level (run 026).
 - `make signoff` includes the ECO revision's rounds, their disturbance and SLVT checks and its sign-off runs (not yet run as one command).
 
