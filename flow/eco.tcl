@@ -81,8 +81,14 @@ for {set round $first_round} {$round <= $eco_rounds} {incr round} {
   # wire; at the top such a net went round the filter bank, and its BUFx2 drove 47.7 fF with
   # a 310 ps edge (round 2, run 017). A later round with sizing alone sees that route.
   set design_rounds [expr {[info exists ::env(ECO_REPAIR_DESIGN_ROUNDS)] ? $::env(ECO_REPAIR_DESIGN_ROUNDS) : $eco_rounds}]
+  # The same straight-wire sizing put BUFx2 repeaters on the top's long nets, one driving
+  # 49 fF, and setup went from -87.7 to -245.5 ps in the round (run 026), so the weakest
+  # buffers in ECO_REPAIR_DESIGN_DONT_USE are kept out of it.
   if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) && $round <= $design_rounds} {
+    set weak_buffers [expr {[env_var_exists_and_non_empty ECO_REPAIR_DESIGN_DONT_USE] ? [get_lib_cells $::env(ECO_REPAIR_DESIGN_DONT_USE)] : {}}]
+    if {[llength $weak_buffers]} { set_dont_use $weak_buffers }
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    if {[llength $weak_buffers]} { unset_dont_use $weak_buffers }
     eco_report "round $round, after repair_design (new nets estimated)"
   }
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin $setup_margin -verbose

@@ -64,11 +64,21 @@ $(addprefix final-,$(LEVELS)): final-%: route-%
 # final report and the GDS after it. The flow's own steps are called without their
 # prerequisites: through 'finish', an edit of the level's configuration or a newer view
 # of a partition would rebuild the level from synthesis.
+# ECO_FIRST_ROUND = N > 1 goes on from the database that round N - 1 routed
+# (5_2_eco_routed.odb), which takes the place of the detailed route's for the flow's
+# steps; the detailed route's own is kept as 5_2_route_base.odb and put back for a run
+# from round 1.
+eco_first_round = $(or $(ECO_FIRST_ROUND),1)
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(LEVELS)): eco-%:
 	test -f $(call results,$*)/5_2_route.odb
+	if [ -f $(call results,$*)/5_2_route_base.odb ]; then \
+		cp $(call results,$*)/5_2_route_base.odb $(call results,$*)/5_2_route.odb; fi
+	$(if $(filter-out 1,$(eco_first_round)),test -f $(call results,$*)/5_2_eco_routed.odb)
+	$(if $(filter-out 1,$(eco_first_round)),cp $(call results,$*)/5_2_route.odb $(call results,$*)/5_2_route_base.odb)
+	$(if $(filter-out 1,$(eco_first_round)),cp $(call results,$*)/5_2_eco_routed.odb $(call results,$*)/5_2_route.odb)
 	rm -f $(call results,$*)/5_3_fillcell.odb $(call results,$*)/5_route.* $(call results,$*)/6_*
-	$(call orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call orfs,$*) ECO_FIRST_ROUND=$(eco_first_round) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # A level's own ECOs on its routed database, after the flow's finishing steps and in the
 # order that its signed-off database had them (the slice: run 023; the filter bank: run
@@ -126,6 +136,7 @@ $(addprefix grt-probe-,$(LEVELS)): grt-probe-%:
 .PHONY: $(addprefix droute-,$(LEVELS))
 $(addprefix droute-,$(LEVELS)): droute-%:
 	test -f $(call results,$*)/5_1_grt.odb
+	rm -f $(call results,$*)/5_2_route_base.odb $(call results,$*)/5_2_eco_routed.odb
 	$(call orfs,$*) do-5_2_route
 
 # threshold swaps on the failing setup paths of a routed level (flow/vt_eco.tcl), then the

@@ -1,4 +1,5 @@
-# the duplicated stages in their areas, then logic cells far from all their pins, then scan chains by the placement as it then
+# the duplicated stages in their areas, then register groups beside the logic they feed, then
+# logic cells far from all their pins, then scan chains by the placement as it then
 # stands, then a buffer at each partition output that drives a long net, then the nets
 # across the filter bank sent round its south end.
 # The chains were stitched ahead of the stage moves until run 024: a register that the
@@ -7,6 +8,7 @@
 # about 360 um away (Manhattan) on the far side of the filter bank (a repeated net that the global route could not take
 # across the filter bank, GRT-0232, run 024).
 source flow/stage_regions.tcl
+source flow/register_groups.tcl
 source flow/stray_cells.tcl
 source flow/scan_stitch.tcl
 source flow/partition_output_buffers.tcl

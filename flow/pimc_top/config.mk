@@ -26,6 +26,10 @@ export POST_GLOBAL_PLACE_TCL = flow/top_post_gp.tcl
 # to that median, after the placement's repair buffers are removed (flow/stray_cells.tcl)
 export STRAY_CELL_DISTANCE = 60
 export STRAY_NET_PINS = 6
+# and ahead of that, the NCO's phase registers beside the quarter-wave table's registers
+# (flow/register_groups.tcl)
+export REGISTER_GROUPS = u_input.strobe_phase=u_basis.table_ u_input.strobe_shift=u_basis.table_ \
+	u_basis.phase_hold=u_basis.table_
 # and each partition output that drives 30 um of net or more gets a buffer beside its pin
 # (flow/partition_output_buffers.tcl)
 export PARTITION_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
@@ -87,6 +91,10 @@ export ECO_ROUNDS = 2
 # The routed top's worst setup path (-331 ps at sign-off, run 015) is a window select net
 # whose far loads see a 0.785 ns edge: the rounds buffer for slew and load first.
 export ECO_REPAIR_DESIGN = 1
+# Its repeaters are BUFx4 or stronger, and only the first round buffers: the second sizes
+# the first's buffers against their routed nets (run 027).
+export ECO_REPAIR_DESIGN_DONT_USE = BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*
+export ECO_REPAIR_DESIGN_ROUNDS = 1
 # A hold margin of 40 ps put 7,810 buffers in, some on scan paths that share a net with
 # the rotation multiplier's inputs, and cost that path 300 ps of setup (run 016).
 export ECO_HOLD_MARGIN = 20
