@@ -1,6 +1,7 @@
 # Register groups that the global placement left beside their inputs' far source, moved to
-# the logic they feed (top, after the stages are set in their areas, ahead of the stray
-# cells).
+# the logic they feed after it. Not sourced by the flow since the groups are held through
+# the global placement instead (flow/register_anchors.tcl); at commit 43f5f04 it ran in the
+# top's placement hook after the stage moves, with REGISTER_GROUPS in its configuration.
 #
 # The NCO's strobe_phase and phase_hold registers went beside the accumulator, which sits
 # by the register file that holds NCO_FREQ, 200 um east of the basis generator's
@@ -16,7 +17,7 @@
 # anchor, and the detailed placement legalizes them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $::env(REGISTER_GROUPS) {
+foreach entry [expr {[info exists ::env(REGISTER_GROUPS)] ? $::env(REGISTER_GROUPS) : {}}] {
   lassign [split $entry =] prefix anchor
   set moving {}
   set xs {}

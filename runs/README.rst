@@ -604,3 +604,14 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - 0
      - 21,733 (synthesis)
      - 3,554.1
+   * - 027
+     - top
+     - ``cf28253``
+     - from the RTL with the transmit buffer's cadence change, against the slice's routed and the filter bank's clock-tree views, to global route: placed as the placer left it −134.9 ps at global route (NCO phase registers and table decode south-east of the filter bank); groups moved after placement −17.0 ps at placement, +0.4 ps at global route, detailed route not converging (15,072 violations after three iterations, a 10 µm bin at 0.89); groups held through placement +9.6 ps at placement, +2.4 ps at global route
+     - +2.4
+     -
+     -
+     - none
+     -
+     - 22,611 (placement)
+     - 3,192.0

@@ -26,10 +26,11 @@ export POST_GLOBAL_PLACE_TCL = flow/top_post_gp.tcl
 # to that median, after the placement's repair buffers are removed (flow/stray_cells.tcl)
 export STRAY_CELL_DISTANCE = 60
 export STRAY_NET_PINS = 6
-# and ahead of that, the NCO's phase registers beside the quarter-wave table's registers
-# (flow/register_groups.tcl)
-export REGISTER_GROUPS = u_input.strobe_phase=u_basis.table_ u_input.strobe_shift=u_basis.table_ \
-	u_basis.phase_hold=u_basis.table_
+# The NCO's phase registers are held beside the quarter-wave table's registers through the
+# global placement (flow/register_anchors.tcl), at the table registers' median in run 027.
+export PRE_GLOBAL_PLACE_TCL = flow/register_anchors.tcl
+export REGISTER_ANCHORS = u_input.strobe_phase=37.8,124.8 u_input.strobe_shift=37.8,124.8 \
+	u_basis.phase_hold=37.8,124.8
 # and each partition output that drives 30 um of net or more gets a buffer beside its pin
 # (flow/partition_output_buffers.tcl)
 export PARTITION_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R

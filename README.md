@@ -21,7 +21,8 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- `pimc_top`: the top laid out from the current RTL in run 026 against the partitions' clock-tree views misses setup by 245.5 ps (est.) after one ECO round, whose wire buffers at x2 drive made it worse than before the round (−87.7 ps), and signal slew on 33 pins; its port-register skew is 56.9 ps against 52.5 ps; IR drop, DRC and LVS did not run, because the filter bank was not routed in that run.
+- `pimc_top`: its last whole sign-off run (run 026) is of a layout from the RTL before the transmit buffer's cadence change (`cf28253`), against the partitions' clock-tree views: setup −245.5 ps (est.) after one ECO round whose x2 wire buffers made it worse, signal slew on 33 pins and port-register skew 56.9 ps against 52.5 ps; IR drop, DRC and LVS did not run, because the filter bank was not routed. The top laid out from the current RTL in run 027 reached global route with no overflow and setup +2.4 ps (est., after the flow's sizing there), its NCO phase registers held beside the basis generator's table through the placement; its detailed route, ECO rounds and sign-off have not run.
+- `pimc_fbank`: its run 025 database passes; its rebuild was taken to global route only, in runs 026 and 027.
 - Flat timing across the hierarchy and the ECO revision of the filter bank and the top.
 
 The record of each run in `runs/` gives the commands, the reports and what was not run.
@@ -56,7 +57,7 @@ Setup and hold figures include the RAMs' arcs, whose only model is typical and s
 | four-state reset | no control output unknown | passes | 022 `ce30dbe` |
 | project clock report | skew ≤ 150 ps | slice 58.5 ps; top 65.9 ps; filter bank 94.9 ps | slice and top 025, filter bank 021 |
 
-The top's figures of run 026 come from a whole sign-off run of a top laid out from the current RTL against its partitions' clock-tree views, with one ECO round; its drop, power, DRC and LVS checks could not run without the filter bank's routed layout.
+The top's figures of run 026 come from a whole sign-off run of a top laid out from the RTL before the transmit buffer's cadence change (`cf28253`) against its partitions' clock-tree views, with one ECO round; its drop, power, DRC and LVS checks could not run without the filter bank's routed layout. The top of run 027 was not routed.
 
 ## Revisions
 
@@ -71,7 +72,7 @@ Only the period of `core_clk` in mode `func` differs between the two revisions' 
 
 ```
 make -j4 test          # what CI runs: model tests, lock, design, bench, coverage and mutants at every level,
-                       # the reset_phase and pairing runs, the slice through placement, early sign-off,
+                       # the reset_phase, pairing and cadence runs, the slice through placement, early sign-off,
                        # floorplan checks and the reset-cone check of the RTL
 make grt-pimc_slice    # one level through global route (synth-, floorplan-, place-, cts-, grt-, route-, final-)
 make closed-pimc_slice # a level to GDS with its own ECOs after routing
@@ -88,6 +89,7 @@ The partitions' detailed routes need about 23 GB each and run one after the othe
 In run 025 the slice took 25 minutes from synthesis to its clock tree, 9 minutes of global route with repair and 55 minutes of detailed route on 7 threads (23.3 GB), and its whole sign-off run 25 to 30 minutes; the filter bank's detailed route takes about two hours (25 GB), and the top's 58 minutes on 4 threads (12.2 GB). A partition's detailed route beside the top's and a sign-off run exceeded the 47 GB machine (run 025).
 `make signoff` has not been run as one command.
 `eco/pimc_fbank_r2.tcl`, the filter bank's second ECO round, was written against the filter bank of `33afa2c` and has not run; `make signoff` leaves it out (`ECO_REV_ROUNDS_pimc_fbank = 1`).
+`flow/register_groups.tcl`, which moved register groups with their logic after the top's global placement, is no longer sourced by the flow, since the top now holds those groups through its global placement (`flow/register_anchors.tcl`); it runs at commit `43f5f04`.
 
 ## Hand-off views
 
