@@ -57,7 +57,7 @@ The path from ``u_basis.step[5]`` at (41, 122) to ``table_second[11]`` at (45, 1
 The NCO accumulator (``u_input.phase``) stood at (239 to 249, 47 to 60), beside the register file that holds ``NCO_FREQ``, and ``strobe_phase``, ``phase_hold[6:0]`` and about half of the quarter-wave table's decode stood with it, while ``phase_hold[9:7]``, the table's registers and the rest of the basis generator stood in the west strip.
 
 ``flow/register_groups.tcl``, in the global placement's hook after the stage moves, moves named register groups, with the logic of their fan-in and fan-out up to other registers, to the median of an anchor group's registers.
-Three placements were judged at the placement check:
+Four placements were judged at the placement check:
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +78,13 @@ Three placements were judged at the placement check:
      - −12.4 ps
      - ``table_first[0]`` to ``cosine[14]``, within the west strip
 
-The last placement: placement check −17.0 ps (``step[5]`` to ``table_second[6]`` through one inverter of ``step[5]`` that stayed south-east, 41 fF), then the clock tree, and at global route −209.3 ps before and +0.4 ps after the flow's sizing (172 cells resized), with no overflow.
+The fan-out walk then also expanded the cells already seen in the fan-in, since a register's hold path runs through both (1,351 cells of the decode): placement check −17.0 ps (``step[5]`` to ``table_second[6]`` through one inverter of ``step[5]`` that stayed south-east, 41 fF), then the clock tree, and at global route −209.3 ps before and +0.4 ps after the flow's sizing (172 cells resized), with no overflow.
 That inverter feeds only the decode; a further pass that also moves the cells feeding only a moved group (tried on the first placement's database, 108 such cells) was not run through a placement, for want of time.
 
 The top's detailed route
 ------------------------
 
-``make NUM_CORES=14 droute-pimc_top`` on the last placement (the filter bank's route stopped, see below) did not converge::
+``make NUM_CORES=14 droute-pimc_top`` on that placement (the filter bank's route stopped, see below) did not converge::
 
    [INFO DRT-0199]   Number of violations = 21031.     (iteration 0)
    [INFO DRT-0199]   Number of violations = 15004.     (iteration 1)
@@ -135,4 +135,4 @@ The filter bank's detailed route
 --------------------------------
 
 ``make -o route-pimc_slice NUM_CORES=8 closed-pimc_fbank`` started from the kept global route.
-Beside the top's placements it took 67 minutes for its first iteration (24,281 violations) and 65 minutes for half of the second, against about two and a half hours for the whole route in run 025, so it could not have ended in time for the top's sign-off and was stopped; the filter bank stays at its global route, and the top again has only its clock-tree views and no layout of it.
+Beside the top's placements it took 67 minutes for its iteration 0 (24,281 violations) and 65 minutes for half of iteration 1, against about two and a half hours for the whole route in run 025, so it could not have ended in time for the top's sign-off and was stopped; the filter bank stays at its global route, and the top again has only its clock-tree views and no layout of it.
