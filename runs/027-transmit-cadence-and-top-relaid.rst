@@ -122,13 +122,26 @@ The clock tree followed, and at global route the flow's sizing took setup from �
      - +9.6 ps
      - 0.65
      - −92.3 ps, +2.4 ps
-     - started at 14 threads at the end of the run (below)
+     - no violation in 35 minutes at 14 threads; setup +18.4 ps, hold −11.0 ps before an ECO round
 
 .. image:: ../doc/images/pimc_top_placed_027.png
 
 The top held through its placement, at global route (``scripts/layout_picture.py``): the basis generator and the input stage in the west strip by the stream ports, the register file and the channel-mouth stages south of the filter bank, and a small group by the east ports.
 
-Not run on the top of the current RTL: its ECO rounds (with the x4 repeaters and the second round's sizing), its finishing steps and GDS, its sign-off run, flat timing, the clock report and the port-register skew of run 026's east reset stage, which the ECO round's clock repair or the placement may change.
+``make NUM_CORES=14 droute-pimc_top`` routed this placement with no violation in 35 minutes 32 seconds (14.9 GB)::
+
+   [INFO DRT-0199]   Number of violations = 6851.     (iterations 0 to 7: 6851, 738, 438, 33, 6, 6, 5, 0)
+
+``make ECO_ROUNDS=1 ECO_DRY_RUN=1 NUM_CORES=14 eco-pimc_top`` read the routed database's extracted slack ahead of the round, against the slice's routed and the filter bank's clock-tree views, and stopped after the round's repairs, before its route::
+
+   ECO round 1, before: setup worst slack 18.44 ps, hold worst slack -11.00 ps, setup TNS 0.00 ps, hold TNS -27.11 ps
+   ECO round 1: 2099 new cells, 2111 new or changed cells, wires taken off 4154 nets (2055 had wires)
+   ECO round 1, dry run, changed nets unrouted: setup worst slack 19.75 ps, hold worst slack 20.00 ps, setup TNS 0.00 ps, hold TNS 0.00 ps
+
+Run 026's top read −87.7 ps and −10.3 ps at the same point.
+The round's repair_design still adds about 2,100 buffers, now BUFx4 or stronger; whether they hold at the routed parasitics is what the round's route and the sign-off run will show.
+
+Not run on the top of the current RTL: its ECO rounds (with the x4 repeaters and the second round's sizing) to their route, its finishing steps and GDS, its sign-off run, flat timing, the clock report and the port-register skew of run 026's east reset stage, which the ECO round's clock repair or the placement may change.
 The top's last sign-off run stays that of run 026, on a layout of the RTL before this change.
 
 The filter bank's detailed route

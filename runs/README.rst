@@ -607,11 +607,11 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
    * - 027
      - top
      - ``cf28253``
-     - from the RTL with the transmit buffer's cadence change, against the slice's routed and the filter bank's clock-tree views, to global route: placed as the placer left it −134.9 ps at global route (NCO phase registers and table decode south-east of the filter bank); groups moved after placement −17.0 ps at placement, +0.4 ps at global route, detailed route not converging (15,072 violations after three iterations, a 10 µm bin at 0.89); groups held through placement +9.6 ps at placement, +2.4 ps at global route
-     - +2.4
-     -
-     -
+     - from the RTL with the transmit buffer's cadence change, against the slice's routed and the filter bank's clock-tree views, to global route: placed as the placer left it −134.9 ps at global route (NCO phase registers and table decode south-east of the filter bank); groups moved after placement −17.0 ps at placement, +0.4 ps at global route, detailed route not converging (15,072 violations after three iterations, a 10 µm bin at 0.89); groups held through placement +9.6 ps at placement, +2.4 ps at global route, routed with no violation in 35 minutes at 14 threads, +18.4 ps and hold −11.0 ps in the flow before an ECO round (not run)
+     - +18.4
+     - 0.0
+     - −11.0
      - none
-     -
+     - 0
      - 22,611 (placement)
      - 3,192.0

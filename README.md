@@ -21,7 +21,7 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- `pimc_top`: its last whole sign-off run (run 026) is of a layout from the RTL before the transmit buffer's cadence change (`cf28253`), against the partitions' clock-tree views: setup −245.5 ps (est.) after one ECO round whose x2 wire buffers made it worse, signal slew on 33 pins and port-register skew 56.9 ps against 52.5 ps; IR drop, DRC and LVS did not run, because the filter bank was not routed. The top laid out from the current RTL in run 027 reached global route with no overflow and setup +2.4 ps (est., after the flow's sizing there), its NCO phase registers held beside the basis generator's table through the placement; its detailed route, ECO rounds and sign-off have not run.
+- `pimc_top`: its last whole sign-off run (run 026) is of a layout from the RTL before the transmit buffer's cadence change (`cf28253`), against the partitions' clock-tree views: setup −245.5 ps (est.) after one ECO round whose x2 wire buffers made it worse, signal slew on 33 pins and port-register skew 56.9 ps against 52.5 ps; IR drop, DRC and LVS did not run, because the filter bank was not routed. The top laid out from the current RTL in run 027 routed with no violation, its NCO phase registers held beside the basis generator's table through the placement, and the flow read setup +18.4 ps and hold −11.0 ps (est.) on it ahead of an ECO round; its ECO rounds and sign-off have not run.
 - `pimc_fbank`: its run 025 database passes; its rebuild was taken to global route only, in runs 026 and 027.
 - Flat timing across the hierarchy and the ECO revision of the filter bank and the top.
 
