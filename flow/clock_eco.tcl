@@ -303,9 +303,13 @@ foreach pin {u_regs.ack_rdata[28]$_DFFE_PP_/CLK u_align.clean_tdata[18]$_SDFFE_P
     puts "clock ECO: before, $pin arrives at [::clock_eco::ns [get_property [get_pins $pin] arrival_max_rise]] ns"
   }
 }
-set clock_eco_slew [::clock_eco::repair_slew]
-puts "clock ECO: $clock_eco_slew buffers for slow clock edges"
-if {![info exists ::env(ECO_CLOCK_SKEW)] || $::env(ECO_CLOCK_SKEW)} {
+# flow/eco.tcl says which repairs its round makes (::eco_clock_slew, ::eco_clock_skew);
+# sourced alone, both run, the second unless ECO_CLOCK_SKEW = 0.
+if {![info exists ::eco_clock_slew] || $::eco_clock_slew} {
+  set clock_eco_slew [::clock_eco::repair_slew]
+  puts "clock ECO: $clock_eco_slew buffers for slow clock edges"
+}
+if {[info exists ::eco_clock_skew] ? $::eco_clock_skew : (![info exists ::env(ECO_CLOCK_SKEW)] || $::env(ECO_CLOCK_SKEW))} {
   set clock_eco_skew [::clock_eco::repair_port_skew]
   puts "clock ECO: $clock_eco_skew buffers ahead of early port registers"
 }

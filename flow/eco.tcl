@@ -46,6 +46,129 @@ proc ::eco_snapshot {block} {
   return $state
 }
 
+# Each pass reads the pins over the slew limit. A two-pin net whose driver stands at least
+# ECO_SLEW_REPEATER_UM (60) from its load gets a repeater (ECO_SLEW_REPEATER, in the
+# driver's threshold flavour) halfway: on the straight line, or where that line crosses a
+# macro, beside the macro's edge that the route goes round (south or north, the shorter).
+# Every other driver that is a buffer or an inverter, or that drives a pin that was over
+# the limit in an earlier pass and is still above the margin's aim (SLEW_MARGIN percent
+# under the limit), takes the next size of at least 1.5 times its drive. A driver of
+# another kind is reported and left.
+proc ::eco_slew_repair {} {
+  set margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+  set repeater_um [expr {[info exists ::env(ECO_SLEW_REPEATER_UM)] ? $::env(ECO_SLEW_REPEATER_UM) : 60.0}]
+  set repeater [expr {[info exists ::env(ECO_SLEW_REPEATER)] ? $::env(ECO_SLEW_REPEATER) : "BUFx8"}]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set gap [expr {3 * $dbu}]
+  set watched [dict create]
+  set sized 0
+  set repeated 0
+  set left {}
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit slew]} {
+        dict set watched $name $limit
+      } elseif {[string match "*VIOLATED*" $line]} {
+        error "ECO slew repair: unparsed line: $line"
+      }
+    }
+    set drivers [dict create]
+    dict for {name limit} $watched {
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} { error "ECO slew repair: pin $name not found" }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $limit * (1.0 - $margin / 100.0)} continue
+      set load [sta::sta_to_db_pin $pin]
+      set net [$load getNet]
+      if {$net eq "NULL"} continue
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} { dict set drivers [[$it getInst] getName] [list [$it getInst] $it $load $name $slew] }
+      }
+    }
+    if {![dict size $drivers]} break
+    set changed 0
+    dict for {iname entry} $drivers {
+      lassign $entry inst drv load pin slew
+      set net [$drv getNet]
+      set master [[$inst getMaster] getName]
+      unset -nocomplain flavour
+      regexp {_(ASAP7_75t_\w+)$} $master -> flavour
+      lassign [$drv getAvgXY] ok xd yd
+      lassign [$load getAvgXY] ok2 xl yl
+      set far [expr {$ok && $ok2 && (abs($xd - $xl) + abs($yd - $yl)) >= $repeater_um * $dbu}]
+      if {$far && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]] && [info exists flavour]} {
+        set px [expr {($xd + $xl) / 2}]
+        set py [expr {($yd + $yl) / 2}]
+        foreach box $macros {
+          set crosses 0
+          for {set i 0} {$i <= 40} {incr i} {
+            set sx [expr {$xd + ($xl - $xd) * $i / 40.0}]
+            set sy [expr {$yd + ($yl - $yd) * $i / 40.0}]
+            if {$sx > [$box xMin] && $sx < [$box xMax] && $sy > [$box yMin] && $sy < [$box yMax]} { set crosses 1; break }
+          }
+          if {!$crosses} continue
+          set south [expr {[$box yMin] - $gap}]
+          set north [expr {[$box yMax] + $gap}]
+          set cost_s [expr {$south < [$core yMin] ? 1e18 : abs($yd - $south) + abs($yl - $south)}]
+          set cost_n [expr {$north > [$core yMax] ? 1e18 : abs($yd - $north) + abs($yl - $north)}]
+          set py [expr {$cost_s <= $cost_n ? $south : $north}]
+          set px [expr {min(max($px, [$box xMin] + $gap), [$box xMax] - $gap)}]
+          break
+        }
+        set inside 0
+        foreach box $macros {
+          if {$px > [$box xMin] && $px < [$box xMax] && $py > [$box yMin] && $py < [$box yMax]} { set inside 1 }
+        }
+        set cell ${repeater}_$flavour
+        if {!$inside && [$db findMaster $cell] ne "NULL"} {
+          set name eco_slew_[incr ::eco_slew_count]
+          set um [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+          insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+            -location $um -buffer_name $name -net_name ${name}_net
+          set made [[$load getNet] getName]
+          foreach it [[$load getNet] getITerms] { if {[$it isOutputSignal]} { set made [[$it getInst] getName] } }
+          puts "ECO slew repair: pass $pass, $made ($cell) at $um um on [$net getName] ($pin at [format %.1f $slew], driver $iname at [format {%.1f %.1f} [expr {$xd / double($dbu)}] [expr {$yd / double($dbu)}]] um)"
+          dict unset watched $pin
+          incr repeated
+          incr changed
+          continue
+        }
+      }
+      if {![regexp {^(BUF|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> kind drive f flavour]} {
+        if {$iname ni $left} { lappend left $iname; puts "ECO slew repair: $iname ($master) drives $pin at [format %.1f $slew], not sized" }
+        continue
+      }
+      set ladder [expr {$kind eq "BUF" ? {4 4f 5 6f 8 10 12f 16f 24} : {2 3 4 5 6 8 11 13}}]
+      set next ""
+      foreach size $ladder {
+        regexp {^(\d+)} $size -> n
+        if {$n >= 1.5 * $drive && [$db findMaster ${kind}x${size}_$flavour] ne "NULL"} { set next ${kind}x${size}_$flavour; break }
+      }
+      if {$next eq ""} {
+        if {$iname ni $left} { lappend left $iname; puts "ECO slew repair: $iname ($master) drives $pin at [format %.1f $slew], largest size" }
+        continue
+      }
+      $inst swapMaster [$db findMaster $next]
+      puts "ECO slew repair: pass $pass, $iname $master -> $next ($pin at [format %.1f $slew])"
+      incr sized
+      incr changed
+    }
+    if {!$changed} break
+  }
+  puts "ECO slew repair: $repeated repeaters, $sized size changes, [llength $left] drivers left as they were"
+}
+set ::eco_slew_count 0
+
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
@@ -69,9 +192,25 @@ for {set round $first_round} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   # The clock tree's slow edges and port-register outliers first, since they move the
   # clock arrivals that the data-path repair below works against (flow/clock_eco.tcl).
-  if {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR) && $round == 1} {
+  # The slow-edge repair runs in round 1; the port-register repair in round 1 unless
+  # ECO_CLOCK_SKEW_ROUNDS lists the rounds for it (and ECO_CLOCK_SKEW = 0 leaves it out).
+  set ::eco_clock_slew [expr {$round == 1}]
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SKEW_ROUNDS]} {
+    set ::eco_clock_skew [expr {$round in $::env(ECO_CLOCK_SKEW_ROUNDS)}]
+  } else {
+    set ::eco_clock_skew [expr {$round == 1 && (![info exists ::env(ECO_CLOCK_SKEW)] || $::env(ECO_CLOCK_SKEW))}]
+  }
+  if {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR) && ($::eco_clock_slew || $::eco_clock_skew)} {
     source $::env(ECO_CLOCK_TCL)
     eco_report "round $round, after clock repair (new nets estimated)"
+  }
+  # Loads that see an edge over the limit on the extracted routes (ECO_SLEW_REPAIR = 1):
+  # repair_design places and sizes its repeaters for a straight wire, and the round's
+  # route then took six of them round a slice, with 5 to 9 kilohm and 29 to 45 fF
+  # (a BUFx4f gave a 0.589 ns edge at the slow corner, and even a BUFx24 0.538 ns, run 028).
+  if {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR)} {
+    eco_slew_repair
+    eco_report "round $round, after slew repair (new nets estimated)"
   }
   # Slew and load first: a long routed net whose far loads see a slow edge (up to 0.785 ns
   # at the top's register-file window select, run 015) is a buffering job that sizing

@@ -104,6 +104,14 @@ export ECO_SETUP_MARGIN = 10
 # top's registers that feed the slices and cost 36 ps of setup there (dry run, run 016).
 export ECO_CLOCK_REPAIR = 1
 export ECO_CLOCK_SKEW = 0
+# After the first round only u_reset_east.sync_rst_n stood outside the port registers'
+# window, 56.6 ps before their mean, and the next 31.9 ps (run 028): the second round puts
+# buffers ahead of the early ones alone.
+export ECO_CLOCK_SKEW_ROUNDS = 2
+# Six repeaters of the first round drove nets that the route took round a slice (5 to 9
+# kilohm, a 0.589 ns edge at the slow corner, run 028): each round repeats or sizes on the
+# extracted routes (flow/eco.tcl).
+export ECO_SLEW_REPAIR = 1
 
 # The supply mesh above M7 is built again after the rounds (flow/eco.tcl): the same grid
 # on a database that was floorplanned with flow/pdn_top.tcl as it stands, the new M8 and
