@@ -46,14 +46,15 @@ proc ::eco_snapshot {block} {
   return $state
 }
 
-# Each pass reads the pins over the slew limit. A two-pin net whose driver stands at least
-# ECO_SLEW_REPEATER_UM (60) from its load gets a repeater (ECO_SLEW_REPEATER, in the
-# driver's threshold flavour) halfway: on the straight line, or where that line crosses a
-# macro, beside the macro's edge that the route goes round (south or north, the shorter).
-# Every other driver that is a buffer or an inverter, or that drives a pin that was over
-# the limit in an earlier pass and is still above the margin's aim (SLEW_MARGIN percent
-# under the limit), takes the next size of at least 1.5 times its drive. A driver of
-# another kind is reported and left.
+# Each pass reads the pins over the slew limit, or over the aim of SLEW_MARGIN percent
+# under it where ECO_SLEW_LIMIT gives the design's limit (in the SDC's unit): the limit is
+# then lowered to the aim for the repair and put back after it. A load that stands at least
+# ECO_SLEW_REPEATER_UM (60) from its driver gets a repeater of its own (ECO_SLEW_REPEATER,
+# in the driver's threshold flavour) halfway: on the straight line, or where that line
+# crosses a macro, beside the macro's edge that the route goes round (south or north, the
+# shorter). Every other driver that is a buffer or an inverter, or that drives a pin that
+# was over the limit in an earlier pass and is still above the aim, takes the next size of
+# at least 1.5 times its drive. A driver of another kind is reported and left.
 proc ::eco_slew_repair {} {
   set margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
   set repeater_um [expr {[info exists ::env(ECO_SLEW_REPEATER_UM)] ? $::env(ECO_SLEW_REPEATER_UM) : 60.0}]
@@ -64,9 +65,15 @@ proc ::eco_slew_repair {} {
   set core [$block getCoreArea]
   set macros {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    if {[[$inst getMaster] isBlock]} { lappend macros [list [$inst getName] [$inst getBBox]] }
   }
   set gap [expr {3 * $dbu}]
+  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $margin / 100.0)}] [current_design]
+  }
+  # the share of a pin's limit under which a pin seen over it is left: the report's
+  # limit is already the aim when ECO_SLEW_LIMIT lowered it
+  set keep [expr {[env_var_exists_and_non_empty ECO_SLEW_LIMIT] ? 1.0 : 1.0 - $margin / 100.0}]
   set watched [dict create]
   set sized 0
   set repeated 0
@@ -87,7 +94,7 @@ proc ::eco_slew_repair {} {
       set pin [get_pins $name]
       if {[llength $pin] != 1} { error "ECO slew repair: pin $name not found" }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew <= $limit * (1.0 - $margin / 100.0)} continue
+      if {$slew <= $limit * $keep} continue
       set load [sta::sta_to_db_pin $pin]
       set net [$load getNet]
       if {$net eq "NULL"} continue
@@ -106,10 +113,13 @@ proc ::eco_slew_repair {} {
       lassign [$drv getAvgXY] ok xd yd
       lassign [$load getAvgXY] ok2 xl yl
       set far [expr {$ok && $ok2 && (abs($xd - $xl) + abs($yd - $yl)) >= $repeater_um * $dbu}]
-      if {$far && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]] && [info exists flavour]} {
+      if {$far && ![llength [$net getBTerms]] && [info exists flavour]} {
         set px [expr {($xd + $xl) / 2}]
         set py [expr {($yd + $yl) / 2}]
-        foreach box $macros {
+        foreach entry $macros {
+          lassign $entry owner box
+          # a macro whose own pin the net drives or loads is not gone round
+          if {$owner eq [[$drv getInst] getName] || $owner eq [[$load getInst] getName]} continue
           set crosses 0
           for {set i 0} {$i <= 40} {incr i} {
             set sx [expr {$xd + ($xl - $xd) * $i / 40.0}]
@@ -126,7 +136,8 @@ proc ::eco_slew_repair {} {
           break
         }
         set inside 0
-        foreach box $macros {
+        foreach entry $macros {
+          set box [lindex $entry 1]
           if {$px > [$box xMin] && $px < [$box xMax] && $py > [$box yMin] && $py < [$box yMax]} { set inside 1 }
         }
         set cell ${repeater}_$flavour
@@ -164,6 +175,9 @@ proc ::eco_slew_repair {} {
       incr changed
     }
     if {!$changed} break
+  }
+  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
   }
   puts "ECO slew repair: $repeated repeaters, $sized size changes, [llength $left] drivers left as they were"
 }

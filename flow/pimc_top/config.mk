@@ -110,8 +110,11 @@ export ECO_CLOCK_SKEW = 0
 export ECO_CLOCK_SKEW_ROUNDS = 2
 # Six repeaters of the first round drove nets that the route took round a slice (5 to 9
 # kilohm, a 0.589 ns edge at the slow corner, run 028): each round repeats or sizes on the
-# extracted routes (flow/eco.tcl).
+# extracted routes (flow/eco.tcl). After the second round's full route two other loads were
+# over the limit (0.334 ns and 0.3203 ns), so the repair aims SLEW_MARGIN under the SDC's
+# 320 ps.
 export ECO_SLEW_REPAIR = 1
+export ECO_SLEW_LIMIT = 320
 
 # The supply mesh above M7 is built again after the rounds (flow/eco.tcl): the same grid
 # on a database that was floorplanned with flow/pdn_top.tcl as it stands, the new M8 and
