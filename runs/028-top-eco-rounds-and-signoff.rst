@@ -2,7 +2,7 @@
 ===================================================================
 
 The build folder of run 027 was still on this machine, with the top routed from the RTL of ``cf28253`` (run 027) and the filter bank at its global route; the checkout's file dates were set back so that the flow did not rebuild them, and every file that the flow read after an edit was set back too.
-Commits: ECO slew repair and the second round's port-register repair ``bd15461``; this record and the documents after it.
+Commits: ECO slew repair and the second round's port-register repair ``bd15461``; the second round's record and the slew repair for nets with several loads ``a2e5deb``; the third round's record.
 
 The top's first ECO round
 -------------------------
@@ -94,49 +94,72 @@ Its sign-off run (``signoff run signoff/pimc_top.toml -j 6 --out build/signoff/p
 The ``drc``, ``lvs``, ``power`` and ``ir`` groups stopped as in the first run, for want of the filter bank's layout; ``record`` compares with figures that run 021 recorded, since this run was not made with ``--record``.
 The rows ``pimc_top:slack`` and ``pimc_top:clocks`` are taken off ``signoff/pending``.
 
-.. list-table:: the top at sign-off, against the filter bank's clock-tree views
+.. list-table:: the top at sign-off, against the filter bank's clock-tree views (each from a whole sign-off run)
    :header-rows: 1
 
    * - figure
      - run 026 (RTL before ``cf28253``)
      - run 028, round 1
      - run 028, round 2
+     - run 028, round 3
    * - setup, SS
      - −245.5 ps
      - +1.7 ps
      - +21.6 ps, ``u_basis.scale_operand[7]`` to ``u_basis.u_scale_mult.digit_product[0][18]``
+     - +20.6 ps, the same path
    * - hold, worst corner
      - +9.7 ps
      - +12.6 ps (FF)
      - +16.4 ps (FF), ``u_slice3/win_rdata[34]`` to ``u_mouth_east.win_rdata[34]``
+     - +17.2 ps (FF), the same path
    * - port-register skew, SS
      - 56.9 ps
      - 58.9 ps
      - 35.9 ps
+     - 35.2 ps
    * - clock slew, TT
      - 31.1 ps
-     -
+     - not read
      - 32.1 ps
+     - 39.0 ps
    * - signal slew, SS
      - 0.6455 ns on 33 pins
      - 0.5892 ns on 7 pins
      - 0.3341 ns on 2 pins
+     - 0.3553 ns on 1 pin
 
 .. image:: ../doc/images/pimc_top_routed_028.png
 
-The top after its second round (``scripts/layout_picture.py`` on ``6_final.odb``): cell density of the west strip by the stream ports, the channel between slices 0 and 1, the south strip under the filter bank and the east group.
+The top after its third round (``scripts/layout_picture.py`` on ``6_final.odb``): cell density of the west strip by the stream ports, the channel between slices 0 and 1, the south strip under the filter bank and the east group.
 
 The two loads still over the limit are again single loads of long repeater nets: ``_31216_/B`` at (38, 127) µm, fed from (178, 84) µm round slice 1 (46.3 fF), and ``wire7085/A`` at (178, 216) µm, fed from (27, 216) µm round slice 0 (29.4 fF), whose net also has a near load.
 Neither was among the seven over the limit after the first round; the second round's full route took them over it.
 ``flow/eco.tcl`` now also gives such a load of a net with several loads its own repeater, and with ``ECO_SLEW_LIMIT = 320`` (the SDC's design limit) it lowers the limit to the aim of ``SLEW_MARGIN`` (15%) under it for the repair and puts it back after: on the second round's database with the sign-off run's slow-corner parasitics, a probe of the repair (not kept) put 9 repeaters on long nets and stepped 7 inverters up one size; their effect on timing was not read there.
 
-A third round (``make ECO_FIRST_ROUND=3 ECO_ROUNDS=3 NUM_CORES=7 eco-pimc_top``) started on the second round's routed database::
+A third round (``make ECO_FIRST_ROUND=3 ECO_ROUNDS=3 NUM_CORES=7 eco-pimc_top``, ``a2e5deb``) on the second round's routed database::
 
    ECO round 3, before: setup worst slack 21.61 ps, hold worst slack 19.30 ps, setup TNS 0.00 ps, hold TNS 0.00 ps
    ECO slew repair: 9 repeaters, 7 size changes, 0 drivers left as they were
    ECO round 3: 21 new cells, 28 new or changed cells, wires taken off 56 nets (35 had wires)
+   [INFO DRT-0199]   Number of violations = 6878.     (iterations 0 to 7, the last three 6, 5, 0)
 
-Its route had not ended when this record was written; the sign-off figures above are the second round's.
+Its sign-off run (``signoff run signoff/pimc_top.toml -j 7 --record --out build/signoff/pimc_top``, 29 minutes; ``runs/signoff.csv`` rewritten by it)::
+
+   OPEN  electrical   9 of 13 items passed, 135 s
+           fail slew/func/SS: 1 pins over; worst u_mouth_east.win_rdata[82]$_DFF_P_/D 0.3553 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst u_mouth_east.win_rdata[82]$_DFF_P_/D 0.3292 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 136 s
+   PASS  clocks       16 of 16 items passed, 483 s
+   SIGNOFF OPEN pimc_top (not signed off): 23 passed; open: power, ir, drc, lvs, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+with ``drc``, ``lvs``, ``power``, ``ir`` and ``levels`` stopped as before for want of the filter bank's layout.
+Setup +20.6 ps (SS, the same path as after round 2), hold +17.2 ps (FF, ``u_slice3/win_rdata[34]`` to ``u_mouth_east.win_rdata[34]``), port-register skew 35.2 ps, clock slew 39.0 ps at the typical corner.
+
+The one load over the limit is again new: ``partition_out_297`` runs 155 µm down the gap between the filter bank and slice 2, from the partition-pin buffer at (273, 224) µm to the east mouth stage at (272, 70) µm, at 4.97 kΩ and 30.7 fF; after round 2 it had been under the repair's aim of 272 ps.
+Of the 322 partition-pin nets, twelve have an RC product of 100 to 160 ps (the sign-off run's slow-corner parasitics), all of them runs down the gaps beside the filter bank to the mouth stages; which of them end over the limit changes with each full route.
+A fourth round would mend this one net and may leave another; the gap nets as a class want their repeaters ahead of the route, which has not been done.
+
+``make check-layout-pimc_top`` passed on the third round's database (SLVT 8.2%, every stage in its region), and ``make clock-report-pimc_top`` passed: core-clock skew 76.2 ps at the slow corner and 45.7 ps at the fast one (limit 150 ps), insertion up to 734.1 ps, against the filter bank's clock-tree views.
 
 The filter bank's detailed route
 --------------------------------
@@ -145,8 +168,9 @@ The filter bank's detailed route
 
    [INFO DRT-0199]   Number of violations = 24281.     (iteration 0, 1 h 08 min)
    [INFO DRT-0199]   Number of violations = 3783.      (iteration 1, about 2 h 05 min)
+   [INFO DRT-0199]   Number of violations = 2932.      (iteration 2, about 1 h 50 min)
 
-the same counts as in run 025, where the route ended with no violation after 2 h 32 min at 8 threads beside sign-off runs only; here the first two iterations alone took 3 h 13 min beside the top's detailed routes.
+the same counts as in run 025, where the route ended with no violation after 2 h 32 min at 8 threads beside sign-off runs only; here the first three iterations alone took about 5 hours beside the top's three detailed routes and sign-off runs.
 The route goes on; its end, the filter bank's hold and threshold ECOs, its views and its sign-off had not come when this record was written.
 
 Not run
@@ -154,5 +178,6 @@ Not run
 
 - The top's GDS, DRC, LVS, power and IR drop, and the ``levels`` check, which wait on the filter bank's routed layout and views.
 - The top's timing against the filter bank's routed views: the sign-off figures above use its clock-tree views, whose clock latency is not the routed one.
-- Flat timing (``make flat-sta``), the project clock report and the top's scan simulation and layout check on the current top.
+- Flat timing (``make flat-sta``), which needs the filter bank's routed netlist and parasitics, and the top's scan simulation on the current top.
+- A fourth ECO round for the one slew miss, and repeaters for the gap nets as a class ahead of the route.
 - The ECO revision (983.04 MHz) of the filter bank and the top, ``make signoff`` as one command, the hand-off views and a release.

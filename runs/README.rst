@@ -618,11 +618,11 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
    * - 028
      - top
      - ``cf28253``
-     - run 027's routed top through two ECO rounds against the slice's routed and the filter bank's clock-tree views: round 1 (2,099 buffers) routed with no violation, ``SIGNOFF FAIL`` on 7 slew pins (0.589 ns, repeaters on nets round slice 1) and port skew 58.9 ps; round 2 with repeaters halfway on those nets and one clock buffer ahead of the east reset stage routed with no violation: setup +21.6 ps, hold +16.4 ps, port skew 35.9 ps, slew 0.334 ns on 2 pins; drop, power, DRC and LVS not run (filter bank's route not ended)
-     - +21.6
+     - run 027's routed top through three ECO rounds against the slice's routed and the filter bank's clock-tree views: round 1 (2,099 buffers) routed with no violation, 7 slew pins (0.589 ns, repeaters on nets round slice 1) and port skew 58.9 ps; round 2 with repeaters halfway on those nets and one clock buffer ahead of the east reset stage: setup +21.6 ps, hold +16.4 ps, port skew 35.9 ps, slew 0.334 ns on 2 pins; round 3 with 9 more repeaters: ``SIGNOFF OPEN``, setup +20.6 ps, hold +17.2 ps, slew 0.355 ns on 1 pin (a partition-pin net down the gap beside the filter bank); drop, power, DRC and LVS not run (filter bank's route not ended)
+     - +20.6
      - 0
-     - +16.4
+     - +17.2
      - none
      - 0
      - 21,788 (synthesis)
-     - 3,557.5
+     - 3,560.1

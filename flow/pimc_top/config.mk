@@ -88,7 +88,9 @@ export GRT_SETUP_SEQUENCE = sizeup,swap,vt_swap
 # the east channel kept free of its cells, the ECO rounds repair what is left, and they
 # also repair hold against the routed partitions' views, whose clock latency differs from
 # the clock-tree views that the top is placed and routed on.
-export ECO_ROUNDS = 2
+# Three rounds in run 028, one session each (make ECO_FIRST_ROUND=N ECO_ROUNDS=N eco-pimc_top):
+# the second and third repaired the slew of the first's repeaters on their routes.
+export ECO_ROUNDS = 3
 # The routed top's worst setup path (-331 ps at sign-off, run 015) is a window select net
 # whose far loads see a 0.785 ns edge: the rounds buffer for slew and load first.
 export ECO_REPAIR_DESIGN = 1
