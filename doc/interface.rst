@@ -273,7 +273,7 @@ Outcomes where requests meet
    * - filter pass and weight write of the same band
      - A pass that starts before the update's first weight write reads only old weights, and one that starts after it only new ones. The first write is moved by one cycle when a pass of the band starts in its cycle. A pass never sees a mixed set.
    * - filter pass, update read and window access on the weight read port
-     - The filter pass has the port first, the update's weight read second and the window last. A window read waits, so its transfer takes longer, and returns the weight as stored when it is read.
+     - The filter pass has the port first, the update's weight read second and the window last. A window read also waits while an update of its slice is in cycles 53 to 63 of its slot. A window read waits, so its transfer takes longer, and returns the weight as stored when it is read.
    * - window read and update of the same weight
      - The order is free: the read returns the value before or after the update's write.
    * - window write and update in flight

@@ -471,7 +471,7 @@ The slices' status outputs (``sts_busy``, ``sts_p_reload``), window acknowledges
    * - weight write answered, no update in flight
      - t + 5
    * - weight read, read of the weight macro
-     - t + 5 and later by every cycle that the read waits for the port
+     - t + 5 and later by every cycle that the read waits for the port or for cycles 53 to 63 of an update in flight in its slice
    * - weight read answered
      - t + 9 and later by the same wait
 
