@@ -125,8 +125,13 @@ Transmit elastic buffer
 
 Transmit samples enter a four-entry FIFO.
 Its operating fill is two entries at a strobe, which fixes the pairing of transmit and receive samples after any disturbance.
-The buffer has a flag ``primed`` and remembers, of the strobes before (accepted or dropped), how many in a row found more than two entries, up to two, and whether the last one found fewer than two.
-Reset clears ``primed`` and the count, and counts the strobe before the first as one that found fewer than two.
+With the two streams at 31 cycles per 8 strobes and at different phases, the fill at a strobe departs from 2 by one for as many as seven strobes in a row, the same in every period of eight strobes, while a missing or extra sample moves the fill at every strobe by one.
+The buffer therefore judges a fill above 2 against the eight strobes before it, and a fill below 2 against the seven strobes before it.
+
+The buffer has the flags ``primed`` and ``formed``.
+It remembers, of each of the ten strobes before (accepted or dropped), whether it found more than two entries, and of each of the seven strobes before, whether it found fewer than two; a strobe that takes nothing counts as one that found two, and a strobe that realigns as one that found one entry fewer than it did.
+It counts the strobes since the last realignment or underrun, up to ten, and the strobes in a row that have removed an entry without realigning, up to eight.
+Reset clears both flags and both counts, counts every strobe before the first as one that found two, and counts ten strobes since the last realignment or underrun.
 In a cycle with both a transmit sample and a receive strobe, the strobe is served first and the push follows.
 
 .. list-table:: Transmit buffer, at each receive strobe (accepted or dropped)
@@ -135,25 +140,33 @@ In a cycle with both a transmit sample and a receive strobe, the strobe is serve
    * - fill at the strobe
      - action
      - basis input
-   * - 3 or 4, and more than 2 at each of the two strobes before
-     - the oldest entries are discarded until the fill is 2 and the oldest entry is then removed
+   * - 3 or 4, and more than 2 at six or more of the seven strobes before
+     - realignment: the oldest entry is discarded and the next oldest is removed
+     - the removed entry
+   * - 3 or 4, more than 2 at the two strobes before and at none of the eighth, ninth and tenth before, and ten strobes or more since the last realignment or underrun
+     - realignment, as above
      - the removed entry
    * - 3 or 4 otherwise, or 2
      - the oldest entry is removed
      - the removed entry
-   * - 1, with ``primed`` set and 2 or more at the strobe before
+   * - 1, with ``formed`` set and fewer than 2 at none of the seven strobes before
      - the oldest entry is removed
      - the removed entry
    * - 1 otherwise, or 0
-     - nothing is removed, ``primed`` is cleared, and ``STATUS.TX_UNDERRUN`` is set if ``primed`` was set
+     - nothing is removed, ``primed`` is cleared, and ``STATUS.TX_UNDERRUN`` is set if ``primed`` was set (an underrun)
      - 0
 
-A strobe of the first two rows sets ``primed`` when the strobe before found two entries or more.
+A strobe that removes an entry when it finds two or more sets ``formed``, and a strobe that finds the buffer empty clears it.
+A strobe that removes an entry without realigning sets ``primed`` when it is the eighth in a row to do so.
 A dropped strobe acts on the buffer exactly as an accepted one does, but no sample is produced for it.
-A push into a full buffer discards the oldest entry, sets ``STATUS.TX_OVERRUN`` and clears ``primed``.
-With one transmit sample per strobe at a fixed lead, from 3 cycles after its strobe to 8 cycles before, at four cycles per strobe or at 31 cycles per 8 strobes (952.32 MHz and 245.76 Msps), the fill at a strobe is 2 or departs from 2 by one at no more than two strobes in a row, and once the pairing has formed nothing is discarded, ``TX_UNDERRUN`` stays 0 and the pairing is fixed.
-Where transmit sample x[k] arrives L cycles before strobe k, the pairing is b[n] from x[n − 2] for L from −3 to 0, from x[n − 1] for L from 1 to 4 and from x[n] for L from 5 to 8, at both rates; with strobes three cycles apart it is x[n − 1] for L from 1 to 3.
-A missing, extra or late transmit sample, a dropped strobe, an underrun or an overrun can move the fill at a strobe away from 2, and the buffer realigns once a departure outlasts those of the cadence: after the disturbance ends, the pairing is back by the third strobe at three or four cycles per strobe and by the eighth at 31 cycles per 8 strobes; a strobe that takes nothing has a basis of 0.
+A push into a full buffer discards the oldest entry, sets ``STATUS.TX_OVERRUN``, clears ``primed`` and restarts the count of strobes in a row that removed an entry.
+
+With one transmit sample per strobe, each from 3 cycles after its strobe to 8 cycles before, at three or four cycles per strobe, or at 31 cycles per 8 strobes (952.32 MHz and 245.76 Msps) with the transmit samples on the same cadence at any phase to the strobes', the pairing forms within the first 40 strobes; from then on nothing is discarded, ``TX_UNDERRUN`` stays 0, the pairing is fixed, and the fill at a strobe is 2 at every strobe, or 2 and 3 with 3 at no more than six strobes in every eight, or 2 and 1 with 1 at one strobe in every eight.
+Where transmit sample x[k] arrives L cycles before strobe k, the pairing is b[n] from x[n − 2] for L from −3 to 0, from x[n − 1] for L from 1 to 4 and from x[n] for L from 5 to 8, at four cycles per strobe and at 31 cycles per 8 strobes.
+With strobes three cycles apart it is x[n − 3] for L of −3, x[n − 2] for L from −2 to 0, x[n − 1] for L from 1 to 3, x[n] for L from 4 to 6 and x[n + 1] for L of 7 and 8.
+At 31 cycles per 8 strobes with the transmit cadence at another phase than the strobes', L moves between two adjacent values in every eight samples, and the pairing is that of the table above where both values give the same one.
+Where L moves between 0 and 1, the pairing is x[n − 2], or x[n − 1] when L is 0 at only one sample in eight; where L moves between 4 and 5, it is x[n − 1] when L is 4 at three samples in eight or more, and x[n] otherwise.
+A missing, extra or late transmit sample, a dropped strobe, an underrun or an overrun can move the fill at a strobe away from 2, and the buffer realigns or takes nothing until the fill is back: after the disturbance ends, the pairing is back by the third strobe at three or four cycles per strobe, by the eighth at 31 cycles per 8 strobes with the transmit cadence at the strobes' phase, and by the ninth with it at another phase; a strobe that takes nothing has a basis of 0.
 
 Basis generator
 ~~~~~~~~~~~~~~~

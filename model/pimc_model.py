@@ -28,6 +28,9 @@ CFG_DELAY = 3  # a slice acts on a register value this many cycles after its eff
 PULSE_DELAY = 4  # restart and clear act in the slices this many cycles after the write's effect
 WIN_DELAY = 5  # a window access reaches the weight macro this many cycles after the decision
 WIN_HOLD = 2  # a held window write lands this many cycles after the update's last write
+TX_PERIOD = 8  # strobes in one period of the 31-cycles-per-8 cadence
+TX_GUARD = 10  # strobes after a realignment or an underrun before a departure is judged against the period before
+TX_PRIME = 8  # takes in a row, without realignment, that set primed
 ACK_DELAY = 40  # an APB transfer ends within this many cycles of the decision
 RESET_OUT_CUT = 0  # outputs from the reset assertion plus this are lost
 
@@ -644,8 +647,11 @@ class PimcModel:
         self.slices = [Slice() for _ in range(SLICES)]
         self.fifo = deque()
         self.primed = False
-        self.tx_high_run = 0
-        self.tx_low = True
+        self.tx_formed = False
+        self.tx_clean = 0
+        self.tx_guard = TX_GUARD
+        self.tx_above = [False] * (TX_PERIOD + 2)
+        self.tx_below = [False] * (TX_PERIOD - 1)
         self.phase_acc = 0
         self.last_accept = None
         self.strobes = 0
@@ -691,26 +697,49 @@ class PimcModel:
                 self.fifo.popleft()
                 self.status |= STATUS_TX_OVERRUN
                 self.primed = False
+                self.tx_clean = 0
             self.fifo.append((unpack16(tx_data), cycle))
 
     def _fifo_pop(self):
+        # The transmit buffer at a strobe, accepted or dropped (specification, "Transmit
+        # elastic buffer"). tx_above[i] and tx_below[i] hold whether the strobe i + 1 before
+        # found more or fewer than two entries; a strobe that takes nothing counts as one
+        # that found two, and a realigning strobe as one that found one entry fewer.
         fill = len(self.fifo)
-        high_run, low = self.tx_high_run, self.tx_low
-        self.tx_high_run = min(high_run + 1, 2) if fill > 2 else 0
-        self.tx_low = fill < 2
-        if fill >= 2:
-            if fill > 2 and high_run == 2:
-                while len(self.fifo) > 2:
-                    self.fifo.popleft()
-            if not low:
-                self.primed = True
-            return self.fifo.popleft()
-        if fill == 1 and self.primed and not low:
-            return self.fifo.popleft()
-        if self.primed:
-            self.status |= STATUS_TX_UNDERRUN
-        self.primed = False
-        return None
+        above, below = self.tx_above, self.tx_below
+        if fill == 0:
+            self.tx_formed = False
+        period_high = 1 + sum(above[:TX_PERIOD - 1]) >= TX_PERIOD - 1
+        new_high = (self.tx_guard == TX_GUARD and above[0] and above[1]
+                    and not any(above[TX_PERIOD - 1:TX_PERIOD + 2]))
+        realign = fill > 2 and (period_high or new_high)
+        take = fill >= 2 or (fill == 1 and self.tx_formed and not any(below))
+        self.tx_guard = min(self.tx_guard + 1, TX_GUARD)
+        sample = None
+        if take:
+            if realign:
+                self.fifo.popleft()
+                self.tx_guard = 0
+                self.tx_clean = 0
+            else:
+                if self.tx_clean == TX_PRIME - 1:
+                    self.primed = True
+                self.tx_clean = min(self.tx_clean + 1, TX_PRIME - 1)
+            if fill >= 2:
+                self.tx_formed = True
+            sample = self.fifo.popleft()
+            found_above = fill - int(realign) > 2
+            found_below = fill < 2
+        else:
+            if self.primed:
+                self.status |= STATUS_TX_UNDERRUN
+                self.tx_guard = 0
+            self.primed = False
+            self.tx_clean = 0
+            found_above = found_below = False
+        self.tx_above = [found_above] + above[:-1]
+        self.tx_below = [found_below] + below[:-1]
+        return sample
 
     def _accept(self, cycle, sample, rx):
         n = self.strobes
@@ -1172,7 +1201,8 @@ class PimcModel:
         return [o for o in self.pending_outputs if o[0] < cycle]
 
     def signature(self):
-        state = [self.status, self.stage_i, self.stage_q, self.primed, self.tx_high_run, self.tx_low, len(self.fifo), self.phase_acc]
+        state = [self.status, self.stage_i, self.stage_q, self.primed, self.tx_formed, self.tx_clean, self.tx_guard,
+                 tuple(self.tx_above), tuple(self.tx_below), len(self.fifo), self.phase_acc]
         state.extend(self._reg(name, self.cycle) for name in sorted(REG_RESET))
         for slc in self.slices:
             state.extend((slc.upd_count, slc.upd_cycles_max, slc.refresh_max, tuple(slc.last_start)))

@@ -30,10 +30,12 @@ module pimc_top_input (
   logic [31:0] entry [4];
   logic [1:0]  head;
   logic [2:0]  fill;
-  logic [1:0]  prime_index;
   logic        primed;
-  logic [1:0]  high_run;
-  logic        low_prev;
+  logic        formed;
+  logic [2:0]  clean;
+  logic [3:0]  guard;
+  logic [9:0]  above;
+  logic [6:0]  below;
   logic [31:0] phase;
 
   logic [1:0]  pop_index;
@@ -42,8 +44,14 @@ module pimc_top_input (
   logic [1:0]  head_next;
   logic [2:0]  fill_next;
   logic        primed_next;
-  logic [1:0]  high_run_next;
-  logic        low_prev_next;
+  logic        formed_next;
+  logic [2:0]  clean_next;
+  logic [3:0]  guard_next;
+  logic [9:0]  above_next;
+  logic [6:0]  below_next;
+  logic [2:0]  high_count;
+  logic        period_high;
+  logic        new_high;
   logic        realign;
   logic        take;
   logic        underrun;
@@ -88,37 +96,69 @@ module pimc_top_input (
     end
   end
 
-  // transmit buffer, strobe served before the push: high_run counts the strobes in a row
-  // (up to two) that found more than two entries and low_prev marks a strobe that found
-  // fewer (set by reset). A third such strobe in a row discards down to two before it takes
-  // the oldest; a strobe that finds one entry takes it unless the strobe before also found
-  // fewer than two or the buffer is not primed, so a departure of the fill from two that
-  // the cadence alone makes (31 cycles for 8 samples) moves no sample. A take from two
-  // entries or more primes the buffer when the strobe before found two or more.
+  // transmit buffer, strobe served before the push (specification, "Transmit elastic
+  // buffer"). above[i] and below[i] hold whether the strobe i + 1 before found more or
+  // fewer than two entries; a strobe that takes nothing counts as one that found two and a
+  // realigning strobe as one that found one entry fewer. A strobe that finds more than two
+  // realigns (discards the oldest entry and takes the next) when more than two was found at
+  // six or more of the seven strobes before, or at the two before but at none of the eighth
+  // to tenth before while guard, the strobes since the last realignment or underrun, has
+  // reached ten: the first is a departure that no period of the 31-per-8 cadence makes,
+  // the second one that the period before did not make. A strobe that finds one entry takes
+  // it when formed and no strobe of the seven before found fewer than two. primed is set
+  // by the eighth take in a row without a realignment.
   always_comb begin
-    realign = fill >= 3'd3 && high_run == 2'd2;
-    take = fill >= 3'd2 || (fill == 3'd1 && primed && !low_prev);
-    pop_index = realign ? prime_index : head;
+    high_count = 3'd0;
+    for (int i = 0; i < 7; i++) begin
+      high_count = high_count + {2'd0, above[i]};
+    end
+    period_high = high_count >= 3'd6;
+    new_high = guard == 4'd10 && above[0] && above[1] && above[9:7] == 3'b000;
+    realign = fill >= 3'd3 && (period_high || new_high);
+    take = fill >= 3'd2 || (fill == 3'd1 && formed && below == 7'd0);
+    pop_index = realign ? head + 2'd1 : head;
     basis = '0;
     head_next = head;
     fill_next = fill;
     primed_next = primed;
-    high_run_next = high_run;
-    low_prev_next = low_prev;
+    formed_next = formed;
+    clean_next = clean;
+    guard_next = guard;
+    above_next = above;
+    below_next = below;
     underrun = 1'b0;
     overrun = 1'b0;
 
     if (rx_valid_q) begin
-      high_run_next = fill >= 3'd3 ? (high_run == 2'd2 ? 2'd2 : high_run + 2'd1) : 2'd0;
-      low_prev_next = fill <= 3'd1;
+      guard_next = guard == 4'd10 ? guard : guard + 4'd1;
+      if (fill == 3'd0) begin
+        formed_next = 1'b0;
+      end
       if (take) begin
         basis = entry[pop_index];
         head_next = pop_index + 2'd1;
-        fill_next = realign ? 3'd1 : fill - 3'd1;
-        primed_next = primed || (fill >= 3'd2 && !low_prev);
+        fill_next = realign ? fill - 3'd2 : fill - 3'd1;
+        if (realign) begin
+          guard_next = 4'd0;
+          clean_next = 3'd0;
+        end else begin
+          primed_next = primed || clean == 3'd7;
+          clean_next = clean == 3'd7 ? clean : clean + 3'd1;
+        end
+        if (fill >= 3'd2) begin
+          formed_next = 1'b1;
+        end
+        above_next = {above[8:0], realign ? fill == 3'd4 : fill >= 3'd3};
+        below_next = {below[5:0], fill == 3'd1};
       end else begin
         primed_next = 1'b0;
+        clean_next = 3'd0;
         underrun = primed;
+        if (primed) begin
+          guard_next = 4'd0;
+        end
+        above_next = {above[8:0], 1'b0};
+        below_next = {below[5:0], 1'b0};
       end
     end
 
@@ -127,6 +167,7 @@ module pimc_top_input (
       if (fill_next == 3'd4) begin
         head_next = head_next + 2'd1;
         primed_next = 1'b0;
+        clean_next = 3'd0;
         overrun = 1'b1;
       end else begin
         fill_next = fill_next + 3'd1;
@@ -138,17 +179,21 @@ module pimc_top_input (
     if (!rst_n) begin
       head <= 2'd0;
       fill <= 3'd0;
-      prime_index <= 2'd2;
       primed <= 1'b0;
-      high_run <= 2'd0;
-      low_prev <= 1'b1;
+      formed <= 1'b0;
+      clean <= 3'd0;
+      guard <= 4'd10;
+      above <= '0;
+      below <= '0;
     end else begin
       head <= head_next;
       fill <= fill_next;
-      prime_index <= head_next + fill_next[1:0] - 2'd2;
       primed <= primed_next;
-      high_run <= high_run_next;
-      low_prev <= low_prev_next;
+      formed <= formed_next;
+      clean <= clean_next;
+      guard <= guard_next;
+      above <= above_next;
+      below <= below_next;
     end
   end
 
