@@ -86,9 +86,9 @@ The status column gives the result on the design as committed with this table, f
    * - C3
      - A transmit gap changed the pairing of transmit and receive samples for good, so a converged replica could add to the PIM.
      - serious
-     - The transmit buffer has an operating fill of two at a strobe and remembers how many strobes in a row found more than two entries and whether the last one found fewer. The third strobe in a row that finds three or four discards down to two, and a strobe that finds one takes it unless the strobe before also found fewer than two. The fill therefore returns to two after a gap, an underrun or overrun, or a missing, extra or dropped sample, while the one-strobe and two-strobe departures that 31 cycles for 8 samples make at 952.32 MHz move no sample. Dropped strobes also consume a transmit sample.
-     - ``test=gap`` (pairing after the gap equals pairing before), ``test=pairing`` and ``test=cadence`` through ``make bench-run`` (a missing and an extra transmit sample and a dropped strobe; 31 cycles for 8 strobes with the transmit stream 4 cycles ahead), ``test_tx_pairing_after_gap``, ``test_tx_pairing_after_disturbance``, ``test_tx_pairing_at_fixed_lead`` (leads from −3 to 8 cycles at both rates), ``test_tx_pairing_after_disturbance_at_cadence``
-     - pass; ``test=cadence`` fails with 117 errors on the buffer that acted on each strobe's fill alone, and ``test=pairing`` with 994 output errors on the buffer that kept a fill of one or three
+     - The transmit buffer has an operating fill of two at a strobe and judges a departure against the strobes before it. A strobe that finds three or four realigns (discards one entry) when more than two was found at six or more of the seven strobes before, or at the two before but at none of the three strobes a period of eight earlier. A strobe that finds one takes it unless one of the seven strobes before found fewer than two. The fill therefore returns to two after a gap, an underrun or overrun, or a missing, extra or dropped sample, while the departures that 31 cycles for 8 samples make, up to seven strobes in a row when the transmit cadence has another phase than the strobes', move no sample. Dropped strobes also consume a transmit sample.
+     - ``test=gap`` (pairing after the gap equals pairing before), ``test=pairing``, ``test=cadence`` and ``test=tx_phase`` through ``make bench-run`` (a missing and an extra transmit sample and a dropped strobe; 31 cycles for 8 strobes with the transmit stream 4 cycles ahead; the transmit cadence at each of eight phases and each lead from −3 to 8 cycles), ``test_tx_pairing_after_gap``, ``test_tx_pairing_after_disturbance``, ``test_tx_pairing_at_fixed_lead`` (leads from −3 to 8 cycles at both rates), ``test_tx_pairing_at_transmit_phase``, ``test_tx_pairing_three_cycles_per_strobe``, ``test_tx_pairing_after_disturbance_at_cadence``, ``test_tx_pairing_after_disturbance_at_phase``, ``test_transmit_buffer_rules``
+     - pass; ``test=tx_phase`` fails with 740 errors on the buffer that cut the fill to two at the third strobe in a row above two, ``test=cadence`` with 117 errors on the buffer that acted on each strobe's fill alone, and ``test=pairing`` with 994 output errors on the buffer that kept a fill of one or three
    * - C4
      - An update in flight when ADAPT was cleared wrote old w + ke* over a weight that software had written and seen acknowledged.
      - serious

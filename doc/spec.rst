@@ -131,7 +131,7 @@ The buffer therefore judges a fill above 2 against the eight strobes before it, 
 The buffer has the flags ``primed`` and ``formed``.
 It remembers, of each of the ten strobes before (accepted or dropped), whether it found more than two entries, and of each of the seven strobes before, whether it found fewer than two; a strobe that takes nothing counts as one that found two, and a strobe that realigns as one that found one entry fewer than it did.
 It counts the strobes since the last realignment or underrun, up to ten, and the strobes in a row that have removed an entry without realigning, up to eight.
-Reset clears both flags and both counts, counts every strobe before the first as one that found two, and counts ten strobes since the last realignment or underrun.
+Reset clears both flags and the count of strobes in a row, counts every strobe before the first as one that found two, and sets the count of strobes since the last realignment or underrun to ten.
 In a cycle with both a transmit sample and a receive strobe, the strobe is served first and the push follows.
 
 .. list-table:: Transmit buffer, at each receive strobe (accepted or dropped)

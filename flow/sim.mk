@@ -42,12 +42,12 @@ xprop-sim:
 	$(PYTHON) scripts/xprop_sim.py --build $(XPROP_BUILD)
 
 # Runs of the top's bench outside the sign-off command, which takes twelve runs at
-# most: make bench-run TEST="reset_phase pairing cadence". Every case is run and has its own log,
+# most: make bench-run TEST="reset_phase pairing cadence tx_phase". Every case is run and has its own log,
 # and the target fails when any of them does not end with BENCH PASS.
 BENCH_BUILD ?= $(FLOW_BUILD)/benchsim
 BENCH_RTL ?= rtl
 BENCH_JOBS ?= 3
-TEST ?= reset_phase pairing cadence
+TEST ?= reset_phase pairing cadence tx_phase
 
 .PHONY: bench-run
 bench-run:

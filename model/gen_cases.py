@@ -35,6 +35,9 @@ TONE_FLOOR = 1000
 
 PAIRING_SHIFT = 24
 CADENCE_LEAD = 4
+PHASE_GAP = 16
+PHASE_FORMED = 40
+PHASE_STEADY = 40
 
 
 def reg(name):
@@ -1038,10 +1041,101 @@ def case_cadence():
     return case
 
 
+# offset d of the pairing of b[n] with x[n - d], from the leads of eight samples in a row
+def cadence_offset(leads):
+    def fixed(lead):
+        return 2 if lead <= 0 else 1 if lead <= 4 else 0
+
+    values = sorted(set(leads))
+    if values[0] < -3 or values[-1] > 8 or values[-1] - values[0] > 1:
+        raise RuntimeError(f"no pairing is given for leads {values}")
+    if fixed(values[0]) == fixed(values[-1]):
+        return fixed(values[0])
+    low = leads.count(values[0])
+    if values == [0, 1]:
+        return 1 if low == 1 else 2
+    return 1 if low >= 3 else 0
+
+
+def buffer_state(model):
+    return (len(model.fifo), model.primed, model.tx_formed, model.tx_clean, model.tx_guard,
+            tuple(model.tx_above), tuple(model.tx_below))
+
+
+def case_tx_phase():
+    case = Case("tx_phase", True, 16)
+    case.core_reset(0, 5)
+    case.apb_reset(0, 5)
+    start = case.sequence(10, [(pm.KIND_WRITE, reg("basis_shift"), PAIRING_SHIFT)])
+    start = unit_weights(case, start)
+    start = case.sequence(start, [(pm.KIND_WRITE, reg("ctrl"), ENABLE)]) + 100
+
+    # Transmit samples at 31 cycles per 8 with x[k] at the strobe cadence shifted by phase/8 of a
+    # cycle, so the lead is `lead` at 8 - phase samples in eight and lead - 1 at the others.
+    # Each combination starts after PHASE_GAP strobes without transmit samples, which drain the
+    # buffer and bring it back to its reset state, so a core reset and the weights' writes are
+    # not needed between combinations. Two samples beyond the judged strobes keep the end steady.
+    combinations = [(phase, lead) for phase in range(8) for lead in range(-3 + (phase > 0), 9)]
+    samples = PHASE_FORMED + PHASE_STEADY + 2
+    length = PHASE_GAP + samples
+    count = len(combinations) * length + PHASE_GAP
+    cycles = strobe_cadence(start, count, 31, 8)
+    tx = quantize(ofdm(case.rng, count, 4000))
+    arrivals = {}
+    for index, (phase, lead) in enumerate(combinations):
+        first = index * length + PHASE_GAP
+        for k in range(first, first + samples):
+            arrivals[k] = start + (31 * k + phase) // 8 - lead
+            case.tx(arrivals[k], tx[k])
+    for cycle in cycles:
+        case.rx(cycle, (0, 0))
+
+    # STATUS is cleared once the pairing has formed, since the drain before it underruns
+    status = (pm.KIND_READ, pm.ADDR_STATUS, 0, 0x1F)
+    clear = (pm.KIND_WRITE, pm.ADDR_STATUS, 0x1F)
+    for index in range(len(combinations)):
+        case.sequence(cycles[index * length + PHASE_GAP + PHASE_FORMED], [clear, status])
+    case.grow(cycles[-1] + pm.L_OUT + TAIL)
+
+    # buffer state at each combination's first transmit sample
+    model = case.model(trace=True)
+    model.start(case.stim(), copy.deepcopy(case.ops))
+    reset_state = buffer_state(model)
+    for index, (phase, lead) in enumerate(combinations):
+        model.advance(arrivals[index * length + PHASE_GAP])
+        if buffer_state(model) != reset_state:
+            raise RuntimeError(f"tx_phase: phase {phase}, lead {lead}: buffer state {buffer_state(model)} "
+                               f"at the first transmit sample")
+    result = model.finish()
+
+    epoch = result.trace.epochs[0]
+    if epoch.strobe_cycles != cycles:
+        raise RuntimeError(f"tx_phase: {len(epoch.strobe_cycles)} of {count} strobes accepted")
+    offsets = {}
+    for index, (phase, lead) in enumerate(combinations):
+        first = index * length + PHASE_GAP
+        offset = cadence_offset([cycles[k] - arrivals[k] for k in range(first, first + 8)])
+        offsets[offset] = offsets.get(offset, 0) + 1
+        steady = range(first + PHASE_FORMED, first + PHASE_FORMED + PHASE_STEADY)
+        wrong = [n for n in steady if epoch.tx_taken[n] != (tx[n - offset], arrivals[n - offset])]
+        if wrong:
+            raise RuntimeError(f"tx_phase: phase {phase}, lead {lead}: pairing x[n - {offset}] off at "
+                               f"strobes {wrong[:8]}")
+    reads = [op.rdata & op.mask for op in result.ops if op.kind == pm.KIND_READ and op.address == pm.ADDR_STATUS]
+    if reads != [0] * len(combinations):
+        raise RuntimeError(f"tx_phase: STATUS reads {[hex(value) for value in reads]}")
+    case.notes.append(f"{len(combinations)} combinations of transmit phase and lead, {count} strobes from cycle "
+                      f"{cycles[0]} to {cycles[-1]}, basis samples from x[n - 2], x[n - 1] and x[n] in "
+                      f"{offsets.get(2, 0)}, {offsets.get(1, 0)} and {offsets.get(0, 0)} of them, "
+                      f"STATUS 0 in {len(reads)} reads")
+    case.variants = base_variants(case)
+    return case
+
+
 BUILDERS = [
     case_workload, case_bypass, case_frozen, case_reset_core, case_reset_apb, case_reset_overlap,
     case_restart, case_gap, case_errors, case_nco_peak, case_modes, case_tone, case_reset_phase,
-    case_pairing, case_cadence,
+    case_pairing, case_cadence, case_tx_phase,
 ]
 
 

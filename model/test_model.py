@@ -1,6 +1,7 @@
 import copy
 import math
 import random
+from collections import namedtuple
 
 import numpy as np
 import pytest
@@ -419,76 +420,277 @@ def test_convergence_on_workload():
     assert late > early
 
 
-def test_transmit_buffer_rules():
-    case = gc.Case("fifo", True, 1)
+BufferStep = namedtuple("BufferStep", "fill removed primed formed status")
+
+
+def sample(k):
+    return (k + 1, -(k + 1))
+
+
+def extra(j):
+    return (1000 + j, 1000 + j)
+
+
+def buffer_steps(strobes, arrivals, resets=()):
+    case = gc.Case("buffer", True, 4)
     case.core_reset(0, 5)
-    case.grow(400)
-    samples = [(100 * k + 1, -100 * k - 1) for k in range(40)]
-    for k in range(8):
-        case.tx(99 + 3 * k, samples[k])
-        case.rx(100 + 3 * k, (0, 0))
-    for k in range(8, 14):
-        case.tx(130 + k, samples[k])
-    for k in range(3):
-        case.rx(200 + 3 * k, (0, 0))
-    case.rx(300, (0, 0))
-    case.rx(301, (0, 0))
-
-    # two strobes that find more than two just before a core reset
-    for k in range(14, 18):
-        case.tx(307 + k, samples[k])
-    case.rx(330, (0, 0))
-    case.rx(333, (0, 0))
-    case.core_reset(340, 5)
-    for k in range(20, 24):
-        case.tx(330 + k, samples[k])
-    for k in range(7):
-        case.rx(360 + 3 * k, (0, 0))
-    for k, cycle in ((24, 364), (25, 370), (26, 373)):
-        case.tx(cycle, samples[k])
-
+    for first, length in resets:
+        case.core_reset(first, length)
+    for cycle in strobes:
+        case.rx(cycle, (0, 0))
+    for cycle, value in arrivals:
+        case.tx(cycle, value)
+    case.grow(max(strobes) + 20)
     model = case.model(trace=True)
     model.start(case.stim())
-    model.advance(104)
-    assert not model.primed
-    model.advance(107)
-    assert model.primed
-    model.advance(140)
-    epoch = model.trace.epochs[0]
-    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
-    assert taken[:8] == [None] + samples[:7]
-    assert model.status == 0
-    model.advance(160)
-    assert model.status == pm.STATUS_TX_OVERRUN and not model.primed
-    model.advance(201)
-    assert model.primed
-    model.advance(240)
-    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
-    assert taken[8:11] == samples[10:13]
-    assert model.status == pm.STATUS_TX_OVERRUN
-    model.advance(320)
-    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
-    assert taken[11] == samples[13]
-    assert model.status & pm.STATUS_TX_UNDERRUN
-    assert model.status & pm.STATUS_RX_OVERRUN
-    assert len(epoch.tx_taken) == 12 and not model.primed
-    model.advance(340)
-    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
-    assert taken[12:] == samples[14:16]
+    steps = []
+    for cycle in strobes:
+        model.advance(cycle)
+        before = [entry[0] for entry in model.fifo]
+        model.advance(cycle + 1)
+        after = [entry[0] for entry in model.fifo]
+        removed = [value for value in before if value not in after]
+        steps.append(BufferStep(len(before), removed, model.primed, model.tx_formed, model.status))
+    return model, steps
 
-    # after the reset: the count starts again and the strobe before counts as one that found fewer than two
-    model.advance(361)
-    assert model.status == 0 and not model.primed
-    model.advance(372)
-    assert model.status == 0 and model.primed
-    model.advance(373)
-    assert model.status == pm.STATUS_TX_UNDERRUN and not model.primed
-    model.advance(376)
-    assert not model.primed
-    model.advance(400)
-    epoch = model.trace.epochs[1]
-    taken = [entry[0] if entry else None for entry in epoch.tx_taken]
-    assert taken == [samples[20], samples[21], samples[23], samples[24], None, samples[25], None]
+
+# strobes four cycles apart from cycle 100, x[k] two cycles ahead of strobe k
+def paced(count, first=100):
+    strobes = [first + 4 * n for n in range(count)]
+    arrivals = {k: (cycle - 2, sample(k)) for k, cycle in enumerate(strobes)}
+    return strobes, arrivals
+
+
+def realigned(steps):
+    return [n for n, step in enumerate(steps) if len(step.removed) == 2]
+
+
+def rule_start_and_primed():
+    strobes, arrivals = paced(30)
+    _, steps = buffer_steps(strobes, arrivals.values())
+
+    # fill 1 with formed clear takes nothing, and no underrun with primed clear
+    assert steps[0].fill == 1 and steps[0].removed == [] and not steps[0].formed
+    assert steps[0].status == 0
+
+    # fill 2 takes the oldest and sets formed
+    assert steps[1].fill == 2 and steps[1].removed == [sample(0)] and steps[1].formed
+    for n in range(2, 30):
+        assert steps[n].fill == 2 and steps[n].removed == [sample(n - 1)]
+
+    # primed by the eighth take in a row
+    assert [step.primed for step in steps[:10]] == [False] * 8 + [True] * 2
+    assert steps[-1].status == 0
+
+
+def rule_new_departure():
+    strobes, arrivals = paced(60)
+    arrivals[("extra", 1)] = (strobes[20] + 1, extra(1))
+    arrivals[("extra", 2)] = (strobes[25] - 1, extra(2))
+    arrivals[("extra", 3)] = (strobes[39] - 1, extra(3))
+    _, steps = buffer_steps(strobes, arrivals.values())
+    fills = [step.fill for step in steps]
+
+    # fill 3 at strobes 21 to 23: the first two take the oldest entry, the third realigns (second row)
+    assert fills[21:24] == [3, 3, 3]
+    assert steps[21].removed == [sample(20)] and steps[22].removed == [extra(1)]
+    assert steps[23].removed == [sample(21), sample(22)]
+    assert fills[24] == 2
+
+    # a second departure from strobe 25 is inside the guard of the realignment at 23, so
+    # the second row does not apply at 27 and the first realigns at 31
+    assert fills[25:32] == [3] * 7
+    assert realigned(steps)[:2] == [23, 31]
+    assert fills[32] == 2
+
+    # a departure from 39 realigns at 42, the tenth strobe after 31, and not at 41
+    assert fills[39:43] == [3] * 4
+    assert realigned(steps) == [23, 31, 42]
+    assert fills[43] == 2
+    assert steps[-1].status == 0 and steps[-1].primed
+
+
+def rule_departure_seen_before():
+    strobes, arrivals = paced(50)
+    arrivals[("extra", 1)] = (strobes[20] + 1, extra(1))
+    del arrivals[22]
+    arrivals[("extra", 2)] = (strobes[26] + 1, extra(2))
+    _, steps = buffer_steps(strobes, arrivals.values())
+    fills = [step.fill for step in steps]
+
+    # fill 3 at 21, then from 27: strobe 21 holds the second row off while it is the
+    # eighth, ninth or tenth strobe before
+    assert fills[20:23] == [2, 3, 2]
+    assert fills[27:33] == [3] * 6
+    assert realigned(steps) == [32]
+    assert fills[33] == 2
+
+
+def rule_count_after_realignment():
+    strobes, arrivals = paced(60)
+    del arrivals[30]
+    arrivals[("extra", 1)] = (strobes[31] + 1, extra(1))
+    _, steps = buffer_steps(strobes, arrivals.values())
+
+    # after the underrun at 31, six takes, a realignment and eight takes set primed
+    assert steps[31].status == pm.STATUS_TX_UNDERRUN
+    assert realigned(steps) == [38]
+    assert [step.primed for step in steps[31:48]] == [False] * 15 + [True] * 2
+
+
+def rule_sustained_departure():
+    strobes, arrivals = paced(60)
+    arrivals[("extra", 1)] = (strobes[20] + 1, extra(1))
+    arrivals[("extra", 2)] = (strobes[25] - 1, extra(2))
+    _, steps = buffer_steps(strobes, arrivals.values())
+
+    # a departure from 25, four strobes after the realignment at 23: the first row at 31
+    assert realigned(steps) == [23, 31]
+    assert all(len(steps[n].removed) == 1 for n in range(24, 31))
+
+
+def missing_pair(first, second):
+    strobes, arrivals = paced(60)
+    del arrivals[first]
+    if second is not None:
+        del arrivals[second]
+    return buffer_steps(strobes, arrivals.values())
+
+
+def rule_fill_one():
+    _, steps = missing_pair(30, None)
+
+    # with formed set, fill 1 takes the oldest entry, and the next strobe at fill 1 underruns
+    assert steps[30].fill == 1 and steps[30].removed == [sample(29)]
+    assert steps[29].status == 0 and steps[29].primed
+    assert steps[31].fill == 1 and steps[31].removed == []
+    assert steps[31].status == pm.STATUS_TX_UNDERRUN and not steps[31].primed
+    assert steps[32].fill == 2 and steps[32].removed == [sample(31)]
+
+    # primed again by the eighth take after the underrun
+    assert [step.primed for step in steps[32:41]] == [False] * 7 + [True] * 2
+
+
+def rule_fill_one_window():
+    # a strobe that found fewer than two seven strobes before refuses fill 1, eight before does not
+    _, steps = missing_pair(30, 37)
+    assert steps[37].fill == 1 and steps[37].removed == []
+    _, steps = missing_pair(30, 38)
+    assert steps[38].fill == 1 and steps[38].removed == [sample(37)]
+
+
+def rule_guard_after_underrun():
+    strobes, arrivals = paced(60)
+    del arrivals[30]
+    arrivals[("extra", 1)] = (strobes[38] + 1, extra(1))
+    _, steps = buffer_steps(strobes, arrivals.values())
+
+    # underrun at 31, then fill 3 from 39: the second row realigns at 42, the tenth strobe after 31
+    assert steps[31].status == pm.STATUS_TX_UNDERRUN
+    assert [step.fill for step in steps[38:44]] == [2, 3, 3, 3, 3, 2]
+    assert realigned(steps) == [42]
+
+
+def rule_overrun():
+    strobes, arrivals = paced(60)
+    strobes = strobes[:21] + [cycle + 4 for cycle in strobes[21:]]
+    arrivals = {k: (cycle - 2, sample(k)) for k, cycle in enumerate(strobes) if k not in (22, 23)}
+    for j, offset in enumerate((1, 3, 5), 1):
+        arrivals[("extra", j)] = (strobes[20] + offset, extra(j))
+    _, steps = buffer_steps(strobes, arrivals.values())
+
+    # the fourth push after strobe 20 finds the buffer full and discards x[20]
+    assert steps[20].primed and steps[20].status == 0
+    assert steps[21].fill == 4 and steps[21].removed == [extra(1)]
+    assert steps[21].status == pm.STATUS_TX_OVERRUN
+    assert all(sample(20) not in step.removed for step in steps)
+
+    # the fill returns to 2 without realignment, and primed comes back with the eighth take
+    assert [step.fill for step in steps[21:25]] == [4, 3, 2, 2]
+    assert realigned(steps) == []
+    assert [step.primed for step in steps[21:30]] == [False] * 7 + [True] * 2
+
+
+def rule_empty():
+    strobes, arrivals = paced(60)
+    for k in range(30, 42):
+        del arrivals[k]
+    _, steps = buffer_steps(strobes, arrivals.values())
+
+    # the drain takes at fill 1, then the strobe that finds the buffer empty clears formed
+    assert steps[30].fill == 1 and steps[30].removed == [sample(29)] and steps[30].formed
+    assert steps[31].fill == 0 and not steps[31].formed
+    assert steps[31].status == pm.STATUS_TX_UNDERRUN
+
+    # after the gap, fill 1 is refused with formed clear, and fill 2 sets it again
+    assert steps[42].fill == 1 and steps[42].removed == [] and not steps[42].formed
+    assert steps[43].fill == 2 and steps[43].removed == [sample(42)] and steps[43].formed
+
+
+def rule_reset():
+    # before the reset: primed, the last strobe at fill 1, STATUS.TX_UNDERRUN set
+    release = 262
+    strobes, arrivals = paced(36)
+    del arrivals[20]
+    del arrivals[35]
+    first = release + 20
+    after = [first + 4 * n for n in range(12)]
+    values = {n: (2000 + n, 0) for n in range(14)}
+    later = [(after[0] - 6, values[0]), (after[0] - 2, values[1]), (after[1] + 1, values[2])]
+    later += [(cycle - 2, values[n + 3]) for n, cycle in enumerate(after[2:])]
+    _, steps = buffer_steps(strobes[:36] + after, list(arrivals.values()) + later, resets=[(release - 10, 10)])
+    assert steps[35].fill == 1 and steps[35].primed and steps[35].status == pm.STATUS_TX_UNDERRUN
+    fresh = steps[36:]
+
+    # fill 1 right after a take at fill 2 is taken: the strobes before the first count as two
+    assert fresh[0].fill == 2 and fresh[0].status == 0
+    assert fresh[1].fill == 1 and fresh[1].removed == [values[1]]
+
+    # the count of takes starts again
+    assert [step.primed for step in fresh[:9]] == [False] * 7 + [True] * 2
+    assert fresh[-1].status == 0
+
+
+def rule_reset_formed():
+    release = 262
+    strobes, arrivals = paced(36)
+    first = release + 20
+    after = [first + 4 * n for n in range(4)]
+    later = [(cycle - 2, (2000 + n, 0)) for n, cycle in enumerate(after)]
+    _, steps = buffer_steps(strobes + after, list(arrivals.values()) + later, resets=[(release - 10, 10)])
+    assert steps[35].formed and steps[35].primed
+    assert steps[36].fill == 1 and steps[36].removed == [] and not steps[36].formed
+    assert steps[36].status == 0
+
+
+def rule_reset_departure():
+    # a realignment and two strobes above two just before the reset
+    release = 262
+    strobes, arrivals = paced(36)
+    arrivals[("extra", 1)] = (strobes[29] + 1, extra(1))
+    arrivals[("extra", 2)] = (strobes[33] + 1, extra(2))
+    first = release + 20
+    after = [first + 4 * n for n in range(12)]
+    later = [(after[0] - 10, (3000, 0)), (after[0] - 6, (3001, 0))]
+    later += [(cycle - 2, (2000 + n, 0)) for n, cycle in enumerate(after)]
+    _, steps = buffer_steps(strobes + after, list(arrivals.values()) + later, resets=[(release - 10, 10)])
+    assert realigned(steps) == [32, 38]
+    assert [step.fill for step in steps[34:36]] == [3, 3]
+
+    # fill 3 from the first strobe: the second row realigns at the third
+    assert [step.fill for step in steps[36:39]] == [3, 3, 3]
+
+
+RULES = [
+    rule_start_and_primed, rule_new_departure, rule_departure_seen_before, rule_count_after_realignment,
+    rule_sustained_departure, rule_fill_one, rule_fill_one_window, rule_guard_after_underrun, rule_overrun,
+    rule_empty, rule_reset, rule_reset_formed, rule_reset_departure,
+]
+
+
+@pytest.mark.parametrize("rule", RULES, ids=[rule.__name__[5:] for rule in RULES])
+def test_transmit_buffer_rules(rule):
+    rule()
 
 
 def test_tx_pairing_after_gap():
@@ -630,6 +832,142 @@ def test_tx_pairing_after_disturbance_at_cadence(cadence, settle, disturbance):
             after = next(n for n, c in enumerate(strobe_cycles) if c > last)
             for n in range(PAIRED_FROM, count):
                 if strobe_cycles[n] < first or n >= after + settle - 1:
+                    assert taken[n] == tx[n - offset], \
+                        f"lead {lead}, disturbance at strobe {at} (cycles {first} to {last}): " \
+                        f"strobe {n} took {taken[n]}, expected {tx[n - offset]}"
+
+
+FORMED_BY = 40
+
+
+# both streams at 31 cycles per 8 samples, the transmit cadence phase/8 of a cycle later, so the
+# lead is lead - 1 at `phase` samples in eight
+def phase_arrivals(strobe_phase, phase, lead, count):
+    strobes = gc.strobe_cadence(100, count, 31, 8, strobe_phase)
+    arrivals = [(100 + (31 * k + strobe_phase + phase) // 8 - lead, (k + 1, -(k + 1))) for k in range(count + 2)]
+    return strobes, arrivals
+
+
+def phase_offset(leads):
+    def fixed(lead):
+        if lead <= 0:
+            return 2
+        return 1 if lead <= 4 else 0
+
+    low, high = min(leads), max(leads)
+    if fixed(low) == fixed(high):
+        return fixed(low)
+    if (low, high) == (0, 1):
+        return 1 if leads.count(0) == 1 else 2
+    assert (low, high) == (4, 5)
+    return 1 if leads.count(4) >= 3 else 0
+
+
+def stream_run(strobes, arrivals):
+    case = gc.Case("stream", True, 32)
+    case.core_reset(0, 5)
+    for cycle in strobes:
+        case.rx(cycle, (0, 0))
+    for cycle, sample in arrivals:
+        case.tx(cycle, sample)
+    case.grow(len(case.lines) + 50)
+    model = case.model(trace=True)
+    model.start(case.stim())
+    fills, status = [], []
+    for cycle in strobes:
+        model.advance(cycle)
+        fills.append(len(model.fifo))
+        model.advance(cycle + 1)
+        status.append(model.status)
+    taken = [entry[0] if entry else None for entry in model.trace.epochs[0].tx_taken]
+    assert len(taken) == len(strobes)
+    return taken, fills, status
+
+
+def steady_checks(label, strobes, arrivals, offset):
+    count = len(strobes)
+    taken, fills, status = stream_run(strobes, arrivals)
+    samples = [sample for _, sample in arrivals]
+
+    # formed by strobe 40 and fixed from then on
+    for n in range(FORMED_BY, count):
+        assert taken[n] == samples[n - offset], f"{label}: strobe {n} took {taken[n]}, expected x[n - {offset}]"
+
+    # nothing discarded from strobe 40 on, so pushes less takes less the fill stays put
+    pushed = [sum(1 for cycle, _ in arrivals if cycle < strobe) for strobe in strobes]
+    takes = [sum(1 for value in taken[:n] if value is not None) for n in range(count)]
+    lost = [pushed[n] - takes[n] - fills[n] for n in range(count)]
+    assert set(lost[FORMED_BY:]) == {lost[FORMED_BY]}, f"{label}: samples discarded after strobe {FORMED_BY}"
+    flags = [value & (pm.STATUS_TX_UNDERRUN | pm.STATUS_TX_OVERRUN) for value in status]
+    assert set(flags) == {0}, f"{label}: STATUS {status[-1]:#x} at the last strobe"
+
+    # 2 everywhere, or 2 and 3 with at most six 3 in eight, or 2 and 1 with one 1 in eight
+    steady = fills[FORMED_BY:]
+    periods = [steady[n:n + 8] for n in range(len(steady) - 7)]
+    values = set(steady)
+    if values == {2, 3}:
+        assert max(period.count(3) for period in periods) <= 6, f"{label}: fills {steady[:16]}"
+    elif values == {1, 2}:
+        assert all(period.count(1) == 1 for period in periods), f"{label}: fills {steady[:16]}"
+    else:
+        assert values == {2}, f"{label}: fills {steady[:16]}"
+
+
+@pytest.mark.parametrize("lead", range(-3, 9))
+def test_tx_pairing_at_transmit_phase(lead):
+    count = 120
+    for strobe_phase in (0, 3, 6):
+        for phase in range(8):
+            if phase and lead == -3:
+                continue
+            strobes, arrivals = phase_arrivals(strobe_phase, phase, lead, count)
+            leads = [strobe - cycle for strobe, (cycle, _) in zip(strobes, arrivals)]
+            assert set(leads) == ({lead - 1, lead} if phase else {lead})
+            assert leads[:8].count(lead - 1) == phase
+            steady_checks(f"strobe phase {strobe_phase}, transmit phase {phase}", strobes, arrivals,
+                          phase_offset(leads[:8]))
+
+
+@pytest.mark.parametrize("lead", range(-3, 9))
+def test_tx_pairing_three_cycles_per_strobe(lead):
+    count = 120
+    offset = {-3: 3, -2: 2, -1: 2, 0: 2, 1: 1, 2: 1, 3: 1, 4: 0, 5: 0, 6: 0, 7: -1, 8: -1}[lead]
+    strobes = [100 + 3 * n for n in range(count)]
+    arrivals = [(100 + 3 * k - lead, (k + 1, -(k + 1))) for k in range(count + 2)]
+    steady_checks("three cycles per strobe", strobes, arrivals, offset)
+
+
+@pytest.mark.parametrize("disturbance", ["missing_tx", "extra_tx", "late_tx", "extra_rx"])
+@pytest.mark.parametrize("phase", range(1, 8))
+def test_tx_pairing_after_disturbance_at_phase(phase, disturbance):
+    count = 100
+    settle = 9
+    for lead in range(-2, 9):
+        strobes, arrivals = phase_arrivals(0, phase, lead, count)
+        tx = [sample for _, sample in arrivals]
+        offset = phase_offset([strobe - cycle for strobe, (cycle, _) in zip(strobes[:8], arrivals)])
+
+        # one run per strobe of the cadence, and per delay of a late sample
+        runs = []
+        for at in range(FORMED_BY + 8, FORMED_BY + 16):
+            due = arrivals[at][0]
+            if disturbance == "missing_tx":
+                runs.append((at, arrivals[:at] + arrivals[at + 1:], None, due, due))
+            elif disturbance == "extra_tx":
+                runs.append((at, arrivals + [(due + 1, (30000, 30000))], None, due + 1, due + 1))
+            elif disturbance == "late_tx":
+                for delay in range(1, arrivals[at + 1][0] - due):
+                    moved = arrivals[:at] + [(due + delay, tx[at])] + arrivals[at + 1:]
+                    runs.append((at, moved, None, due, due + delay))
+            else:
+                dropped = strobes[at] + 1
+                runs.append((at, arrivals, dropped, dropped, dropped))
+
+        for at, moved, dropped, first, last in runs:
+            _, taken, _ = lead_run(strobes, moved, dropped)
+            after = next(n for n, cycle in enumerate(strobes) if cycle > last)
+            for n in range(FORMED_BY, count):
+                if strobes[n] < first or n >= after + settle - 1:
                     assert taken[n] == tx[n - offset], \
                         f"lead {lead}, disturbance at strobe {at} (cycles {first} to {last}): " \
                         f"strobe {n} took {taken[n]}, expected {tx[n - offset]}"

@@ -15,7 +15,7 @@ Only `SIGNOFF PASS` from the machine's `signoff` command is a sign-off.
 Closed:
 
 - `pimc_slice` and `pimc_fbank`, base revision: every check of their whole sign-off runs passes (run 025; the slice again in run 026); clock slew 29.3 and 27.0 ps against 60 ps.
-- Transmit pairing: one fixed pairing at every transmit lead from 3 cycles behind to 8 ahead at 31 cycles for 8 samples and at 4 cycles per sample, and the pairing back by the third strobe after a missing, extra or dropped sample at 3 or 4 cycles per sample and by the eighth at 31 cycles for 8 (`test=pairing`, `test=cadence`, `test_tx_pairing_at_fixed_lead`, run 027).
+- Transmit pairing: one fixed pairing at every transmit lead from 3 cycles behind to 8 ahead, at 3 and 4 cycles per sample and at 31 cycles for 8 with the transmit cadence at any of the eight phases against the strobes', with nothing discarded and `TX_UNDERRUN` at 0 once the pairing has formed; the pairing is back by the third strobe after a missing, extra, late or dropped sample at 3 or 4 cycles per sample, by the eighth at 31 cycles for 8 and by the ninth with the transmit cadence at another phase (`test=pairing`, `test=cadence`, `test=tx_phase`, `test_tx_pairing_at_transmit_phase`, run 029).
 - APB answer at a core reset's assertion: only the acknowledge is qualified by the asynchronously cleared stage, which `make check-reset-cones` holds at every level (run 026).
 - `make signoff` includes the ECO revision's rounds, their disturbance and SLVT checks and its sign-off runs (not yet run as one command).
 
@@ -72,7 +72,7 @@ Only the period of `core_clk` in mode `func` differs between the two revisions' 
 
 ```
 make -j4 test          # what CI runs: model tests, lock, design, bench, coverage and mutants at every level,
-                       # the reset_phase, pairing and cadence runs, the slice through placement, early sign-off,
+                       # the reset_phase, pairing, cadence and tx_phase runs, the slice through placement, early sign-off,
                        # floorplan checks and the reset-cone check of the RTL
 make grt-pimc_slice    # one level through global route (synth-, floorplan-, place-, cts-, grt-, route-, final-)
 make closed-pimc_slice # a level to GDS with its own ECOs after routing
