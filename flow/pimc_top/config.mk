@@ -106,10 +106,10 @@ export ECO_SETUP_MARGIN = 10
 # top's registers that feed the slices and cost 36 ps of setup there (dry run, run 016).
 export ECO_CLOCK_REPAIR = 1
 export ECO_CLOCK_SKEW = 0
-# After the first round only u_reset_east.sync_rst_n stood outside the port registers'
-# window, 56.6 ps before their mean, and the next 31.9 ps (run 028): the second round puts
-# buffers ahead of the early ones alone.
-export ECO_CLOCK_SKEW_ROUNDS = 2
+# After a first round without it only u_reset_east.sync_rst_n stood outside the port
+# registers' window, 56.6 ps before their mean, and the next 31.9 ps (run 028): the first
+# two rounds put buffers ahead of the early ones alone, so that one round can close.
+export ECO_CLOCK_SKEW_ROUNDS = 1 2
 # Six repeaters of the first round drove nets that the route took round a slice (5 to 9
 # kilohm, a 0.589 ns edge at the slow corner, run 028): each round repeats or sizes on the
 # extracted routes (flow/eco.tcl). After the second round's full route two other loads were
