@@ -626,3 +626,14 @@ Hold, overflow and DRC columns stay empty until a run reaches clock tree, global
      - 0
      - 21,788 (synthesis)
      - 3,560.1
+   * - 029
+     - top
+     - ``5401a5d``
+     - the top laid out again from the RTL with the transmit buffer that judges the fill over a period of eight strobes, routed with no violation, and two ECO rounds against the slice's routed and the filter bank's clock-tree views: round 1 (84 slew repeaters, 2,137 hold buffers, two clock buffers ahead of early port registers) left 9 slew pins (0.406 ns); round 2 (11 repeaters, 5 sizes) gives ``SIGNOFF OPEN`` with setup +9.1 ps, hold +19.5 ps, slew 0.296 ns, port skew 29.6 ps; drop, power, DRC and LVS not run (filter bank's route not ended)
+     - +9.1
+     - 0
+     - +19.5
+     - none
+     - 0
+     - 21,721 (synthesis)
+     - 3,560.8

@@ -67,15 +67,15 @@ pimc_top,bench_cycles,27400
 pimc_top,bench_refresh_cycles,384
 pimc_top,bench_sample_cycles,3
 pimc_top,bench_update_cycles,91
-pimc_top,cell_area_um2,3560.1
+pimc_top,cell_area_um2,3560.82
 pimc_top,core_area_um2,149706
 pimc_top,die_area_um2,151417
 pimc_top,excepted_endpoints,380
 pimc_top,exceptions,6
-pimc_top,hold_slack_ns,0.017154
+pimc_top,hold_slack_ns,0.019494
 pimc_top,max_delays_ns,11.0501
 pimc_top,period_ns,1.05006
-pimc_top,setup_slack_ns,0.020638
-pimc_top,synth_cells,21788
-pimc_top,timed_endpoints,14156
-pimc_top,wire_length_um,227072
+pimc_top,setup_slack_ns,0.009078
+pimc_top,synth_cells,21721
+pimc_top,timed_endpoints,14236
+pimc_top,wire_length_um,226919

@@ -21,8 +21,8 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- `pimc_top`: laid out from the current RTL (run 027) and taken through three ECO rounds in run 028, against the slice's routed views and the filter bank's clock-tree views. Its sign-off run after the third round gives `SIGNOFF OPEN`: setup (+20.6 ps, est.), hold (+17.2 ps), clock slew, port-register skew and every other check that could run pass, but for signal slew on 1 pin (0.355 ns against 0.32 ns, a partition-pin net down the gap beside the filter bank); DRC, LVS, power and IR drop could not run, because the filter bank's rebuild was not routed in time, and the `levels` check waits on the same.
-- `pimc_fbank`: its run 025 database passes; its rebuild was taken to global route in runs 026 and 027, and its detailed route of run 028 had not ended when the top was signed off.
+- `pimc_top`: laid out again from the current RTL in run 029 and taken through two ECO rounds, against the slice's routed views and the filter bank's clock-tree views. Its sign-off run after the second round gives `SIGNOFF OPEN`: setup (+9.1 ps, est.), hold (+19.5 ps), signal slew, clock slew, port-register skew and every other check that could run pass; DRC, LVS, power and IR drop could not run, because the filter bank's rebuild was not routed in time, and the `levels` check waits on the same.
+- `pimc_fbank`: its run 025 database passes; its rebuild was taken to global route in runs 026 and 027, and its detailed routes of runs 028 and 029 had not ended when the top was signed off (run 029's stood in its fourth iteration at landing, 2,932 violations after the third, and was left running).
 - Flat timing across the hierarchy and the ECO revision of the filter bank and the top.
 
 The record of each run in `runs/` gives the commands, the reports and what was not run.
@@ -35,29 +35,29 @@ Setup and hold figures include the RAMs' arcs, whose only model is typical and s
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | (est.) slice +11.2 ps; filter bank +6.8 ps; top +20.6 ps against the filter bank's clock-tree views; flat −224.1 ps (**miss**) | slice and filter bank 025 `c206dde`, top 028 `a2e5deb`, flat 021 `63d3fc9` |
+| core clock, base revision | 952.32 MHz (1050.06 ps), setup slack ≥ 0 | (est.) slice +11.2 ps; filter bank +6.8 ps; top +9.1 ps against the filter bank's clock-tree views; flat −224.1 ps (**miss**) | slice and filter bank 025 `c206dde`, top 029 `35797f8`, flat 021 `63d3fc9` |
 | core clock, ECO revision | 983.04 MHz (1017.25 ps) | (est.) slice +5.1 ps, `SIGNOFF PASS`; filter bank −8.46 ps after its swap round in the flow's timing (**miss**, round 2 not run); top not run | slice 025 `374eba7` |
-| hold, every corner | no violation | (est.) slice +4.1 ps (both revisions); filter bank +8.7 ps; top +17.2 ps; flat −89.6 ps (**miss**) | partitions 025, top 028, flat 021 |
+| hold, every corner | no violation | (est.) slice +4.1 ps (both revisions); filter bank +8.7 ps; top +19.5 ps; flat −89.6 ps (**miss**) | partitions 025, top 029, flat 021 |
 | stream throughput | one sample in 3 cycles | 3.00 cycles | `test=workload`, 025 `c558555` |
 | update of a subband | at most 96 cycles | 91 cycles | `test=workload`, 025 `c558555` |
 | refresh of every subband | at most 384 cycles | 384 cycles | `test=workload`, 025 `c558555` |
-| function | bit-exact with the reference model | 12 sign-off runs pass at every level, and `test=reset_phase` through `make bench-run` | 025 `c558555` (top), 022 `ce30dbe` |
-| coverage | 90% of lines and branches | top 99.36%, 98.57%; slice 98.91%, 97.31%; filter bank 99.72%, 99.57% | top 025 `c558555`, others 022 `ce30dbe` |
-| mutants | caught, survivors explained | top 28 of 30, slice 27, filter bank 26; survivors in `tb/README.rst` | top 025, others 022 |
+| function | bit-exact with the reference model | 12 sign-off runs pass at every level, and `test=reset_phase`, `pairing`, `cadence` and `tx_phase` through `make bench-run` | 029 `b78bb39` (top), 022 `ce30dbe` |
+| coverage | 90% of lines and branches | top 99.37%, 98.59%; slice 98.91%, 97.31%; filter bank 99.72%, 99.57% | top 029 `b78bb39`, others 022 `ce30dbe` |
+| mutants | caught, survivors explained | top 28 of 30, slice 27, filter bank 26; survivors in `tb/README.rst` | top 029, others 022 |
 | planned cells | slice 66,000, filter bank 59,000, top 20,000 | 66,395 (ceiling 1.5 ×), 58,623, 20,446 | 006, 007, 014 |
 | die area (goal) | slice 19,600, filter bank 20,250, top 153,500 µm² | 19,475, 20,131, 151,417 µm² | slice 025, others 022 |
 | channels | at most 12 µm | 9.996 and 10.368 µm | 014 |
-| SLVT share | at most 32% of cells | slice 18.9% (ECO 19.2%), filter bank 9.3%, top 7.0% | slice 025, others 021 |
-| clock slew | 60 ps at the typical corner | slice 29.3 ps; filter bank 27.0 ps; top 39.0 ps | partitions 025, top 028 |
-| port-register skew | 5% of the period (52.5 ps) | slice 35.9 ps; filter bank 19.2 ps; top 35.2 ps | partitions 025, top 028 |
-| signal slew | 320 ps | slice 295 ps; filter bank 312.8 ps; top 355.3 ps on 1 pin (**miss**) | partitions 025, top 028 |
+| SLVT share | at most 32% of cells | slice 18.9% (ECO 19.2%), filter bank 9.3%, top 10.0% | slice 025, top 029, filter bank 021 |
+| clock slew | 60 ps at the typical corner | slice 29.3 ps; filter bank 27.0 ps; top 39.6 ps | partitions 025, top 029 |
+| port-register skew | 5% of the period (52.5 ps) | slice 35.9 ps; filter bank 19.2 ps; top 29.6 ps | partitions 025, top 029 |
+| signal slew | 320 ps | slice 295 ps; filter bank 312.8 ps; top 296.2 ps | partitions 025, top 029 |
 | static IR drop | 1.2% per partition, 1.3% at the top | (est.) slice 0.63% VDD, 0.67% VSS; filter bank 1.06% VDD, 1.17% VSS; top 2.39% (**miss**) | partitions 025, top 021 |
-| DRC, LVS | clean | slice and filter bank pass; top passes at run 021, not run since (no routed filter bank layout in runs 026 to 028) | partitions 025, top 021 |
+| DRC, LVS | clean | slice and filter bank pass; top passes at run 021, not run since (no routed filter bank layout in runs 026 to 029) | partitions 025, top 021 |
 | scan chains | about 1,000 flops at most | 8, 12 and 52 chains, shift simulation passes | 021 |
 | four-state reset | no control output unknown | passes | 022 `ce30dbe` |
-| project clock report | skew ≤ 150 ps | slice 58.5 ps; top 76.2 ps (against the filter bank's clock-tree views); filter bank 94.9 ps | slice 025, top 028, filter bank 021 |
+| project clock report | skew ≤ 150 ps | slice 58.5 ps; top 70.7 ps (against the filter bank's clock-tree views); filter bank 94.9 ps | slice 025, top 029, filter bank 021 |
 
-The top's figures of run 028 come from a whole sign-off run of the top of the current RTL after its third ECO round (`signoff run signoff/pimc_top.toml --record`, `SIGNOFF OPEN`), timed against the slice's routed views and the filter bank's clock-tree views, whose clock latency is not the routed one; its drop, power, DRC and LVS checks could not run without the filter bank's routed layout.
+The top's figures of run 029 come from a whole sign-off run of the top of the current RTL after its second ECO round (`signoff run signoff/pimc_top.toml --record`, `SIGNOFF OPEN`), timed against the slice's routed views and the filter bank's clock-tree views, whose clock latency is not the routed one; its drop, power, DRC and LVS checks could not run without the filter bank's routed layout.
 
 ## Revisions
 
@@ -89,7 +89,7 @@ The partitions' detailed routes need about 23 GB each and run one after the othe
 In run 025 the slice took 25 minutes from synthesis to its clock tree, 9 minutes of global route with repair and 55 minutes of detailed route on 7 threads (23.3 GB), and its whole sign-off run 25 to 30 minutes; the filter bank's detailed route takes about two hours (25 GB), and the top's 58 minutes on 4 threads (12.2 GB). A partition's detailed route beside the top's and a sign-off run exceeded the 47 GB machine (run 025).
 `make signoff` has not been run as one command.
 `eco/pimc_fbank_r2.tcl`, the filter bank's second ECO round, was written against the filter bank of `33afa2c` and has not run; `make signoff` leaves it out (`ECO_REV_ROUNDS_pimc_fbank = 1`).
-The top's ECO rounds ran one session a round in run 028 (`make ECO_FIRST_ROUND=N ECO_ROUNDS=N eco-pimc_top` for N = 1, 2, 3, each on the round before it); `make closed-pimc_top` runs the same three rounds in one session (`ECO_ROUNDS = 3`), which has not been run.
+The top's ECO rounds ran one make call a round in run 029 (`make ECO_FIRST_ROUND=N ECO_ROUNDS=N eco-pimc_top` for N = 1, 2, each on the round before it, about an hour each at 7 threads); `make closed-pimc_top` runs three rounds in one call (`ECO_ROUNDS = 3`), which has not been run.
 `flow/register_groups.tcl`, which moved register groups with their logic after the top's global placement, is no longer sourced by the flow, since the top now holds those groups through its global placement (`flow/register_anchors.tcl`); it runs at commit `43f5f04`.
 
 ## Hand-off views
